@@ -234,8 +234,9 @@ def check(facts):
         if sorted(bank) != ["hi", "lo"]:
             continue
         lo, hi = bank["lo"], bank["hi"]
-        expect(lo["orient"] == "MY", f"bank {number} lo is {lo['orient']}, not MY")
-        expect(hi["orient"] == "R0", f"bank {number} hi is {hi['orient']}, not R0")
+        want_lo, want_hi = ("R180", "MX") if number < 2 else ("MY", "R0")
+        expect(lo["orient"] == want_lo, f"bank {number} lo is {lo['orient']}, not {want_lo}")
+        expect(hi["orient"] == want_hi, f"bank {number} hi is {hi['orient']}, not {want_hi}")
         expect(lo["bbox"][2] <= hi["bbox"][0], f"bank {number}: lo is not west of hi")
         expect(lo["bbox"][1] == hi["bbox"][1], f"bank {number}: lo and hi stand at different heights")
         lo_middle = (lo["bbox"][0] + lo["bbox"][2]) / 2

@@ -33,8 +33,8 @@ step() {
 
 # Model and function
 step model_tests     python3 -m pytest -q model
-step shard_function  signoff run signoff/ctu_shard.toml --only lock,design,bench,mutants --out build/ci/ctu_shard.function
-step top_function    signoff run signoff/ctu_top.toml --only lock,design,bench,mutants --out build/ci/ctu_top.function
+step shard_function  signoff run signoff/ctu_shard.toml --only lock,design,bench,mutants,coverage --out build/ci/ctu_shard.function
+step top_function    signoff run signoff/ctu_top.toml --only lock,design,bench,mutants,coverage --out build/ci/ctu_top.function
 
 # Shard flow through placement, with its own stage checks
 step shard_place     make shard-place
@@ -43,7 +43,7 @@ step check_faults    make shard-check-faults
 step shard_early     signoff run signoff/ctu_shard.toml --early build/ctu_shard/place.odb --out build/ci/ctu_shard.early
 
 # Top synthesis against the placed shard's views
-step top_synth       make shard-views top-synth
+step top_synth       make shard-views top-synth VIEW_STAGE=place
 step top_early       signoff run signoff/ctu_top.toml --early build/ctu_top/synth.v --out build/ci/ctu_top.early
 
 echo

@@ -1812,7 +1812,9 @@ module ctu_tb;
   // the pattern, and repeats five apart read the buffered copy.
   localparam string MERGE_PATTERN = "AQQQQAQQQQBQQCQQABCQQABCQQCABQQBCAQQABABCACBQQQQ";
 
-  // flows on one bank of one shard, each on its own row
+  // Flows on one bank of one shard, each on its own row. Lines that a
+  // request has reached since the last core reset are skipped, so an insert
+  // never meets an older flow and every later update hits.
   function automatic void bank_flows(int shard, int bank, int count, ref logic [175:0] flows [$]);
     logic [175:0] flow;
     logic [7:0]   row;
@@ -1822,7 +1824,7 @@ module ctu_tb;
     while (flows.size() < count) begin
       flow = random_flow(12'h00F, 12'({2'(bank), 2'(shard)}));
       row  = request_line(flow)[11:4];
-      if (!taken[row]) begin
+      if (tracks[request_line(flow)] == null && !taken[row]) begin
         taken[row] = 1;
         flows.push_back(flow);
       end

@@ -59,10 +59,15 @@ make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
 # SRAM banks
 # --------------------------------------------------------------------------
 
-# The SRAM pins sit on the west edge, so a bank's lo half is mirrored (MY)
-# and faces its hi half (R0) across the channel. Banks 0 and 1 form the
-# south row, 2 and 3 the north row. The row's y is a multiple of the M4
-# pitch (48 nm), which keeps every SRAM pin on an M4 track.
+# The SRAM pins sit on the west edge, so a bank's lo half is mirrored in y
+# and faces its hi half across the channel. Banks 0 and 1 form the south
+# row, 2 and 3 the north row. The row's y is a multiple of the M4 pitch
+# (48 nm), which keeps every SRAM pin on an M4 track.
+#
+# Read data leaves from the lower 37 um of an SRAM's edge. The south row is
+# also mirrored in x (lo R180, hi MX), so its read pins meet the north row's
+# at the middle of the channel, where the pair is combined, and its address
+# and clock pins face the band.
 set south_row [expr {$margin + $band}]
 set placed    {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -73,10 +78,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set column [expr {$bank % 2}]
     set x [expr {$margin + $column * (2 * $sram_width + $channel)}]
-    set orient MY
+    set orient [expr {$bank < 2 ? "R180" : "MY"}]
     if {$half eq "hi"} {
         set x [expr {$x + $sram_width + $channel}]
-        set orient R0
+        set orient [expr {$bank < 2 ? "MX" : "R0"}]
     }
     set y [expr {$south_row + ($bank / 2) * $sram_height}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact

@@ -41,7 +41,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Each SRAM gets its own M5 straps, three pairs well inside its 16.72 um
 # width, which land on its M4 supply bars and reach the core's M6 straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
-    -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
+    -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -pitch 5.400 -offset 2.600 -spacing 0.072
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

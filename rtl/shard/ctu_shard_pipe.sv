@@ -292,12 +292,19 @@ module ctu_shard_pipe #(
   logic [255:0] s3_buffer_line;
   logic [255:0] bank_read_line;
 
+  // Banks 0 and 2 share the west channel and banks 1 and 3 the east one.
+  // Each pair is combined in its own channel, so only one line a channel
+  // runs down to the band.
+  logic [1:0][255:0] column_read_line;
+
   always_comb begin
-    bank_read_line = '0;
-    for (int b = 0; b < 4; b++) begin
-      bank_read_line = bank_read_line | (sram_read_data[b] & {256{s2_bank_select[b]}});
+    for (int c = 0; c < 2; c++) begin
+      column_read_line[c] = (sram_read_data[c] & {256{s2_bank_select[c]}})
+                          | (sram_read_data[c + 2] & {256{s2_bank_select[c + 2]}});
     end
   end
+
+  assign bank_read_line = column_read_line[0] | column_read_line[1];
 
   always_ff @(posedge clk) begin
     if (!reset_n)
