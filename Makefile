@@ -4,6 +4,7 @@
 
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= python3
 
 .PHONY: all ci test model-test function early signoff clean pictures
 
@@ -11,6 +12,9 @@ all: shard-place top-place
 
 include flow/shard.mk
 include flow/top.mk
+include flow/sims.mk
+include flow/timing.mk
+include flow/targets.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -26,15 +30,25 @@ model-test:
 	python3 -m pytest -q model
 
 function:
-	signoff run signoff/ctu_shard.toml --only lock,design,bench,mutants --out build/signoff/ctu_shard.function
-	signoff run signoff/ctu_top.toml --only lock,design,bench,mutants --out build/signoff/ctu_top.function
+	signoff run signoff/ctu_shard.toml --only lock,design,bench,mutants,coverage --out build/signoff/ctu_shard.function
+	signoff run signoff/ctu_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ctu_top.function
 
+# Early checks need only the placed shard and its views.
+early: VIEW_STAGE = place
 early: shard-place top-synth
 	signoff run signoff/ctu_shard.toml --early build/ctu_shard/place.odb
 	signoff run signoff/ctu_top.toml --early build/ctu_top/synth.v
 
+# ----------------------------------------------------------------------------
+# Full build to GDS, sign-off and own checks (hours)
+# ----------------------------------------------------------------------------
+
+signoff:
+	bash scripts/signoff.sh
+
 clean:
-	rm -rf build/ctu_shard build/ctu_top build/signoff build/ci
+	rm -rf build/ctu_shard build/ctu_top build/signoff build/signoff_all build/ci build/sims \
+	    build/flat_timing build/clock_report build/clock_report.txt build/clock_report.json build/targets
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the README (generated, committed)

@@ -6,8 +6,14 @@ SHARD_BUILD    := build/ctu_shard
 SHARD_RTL      := $(sort $(wildcard rtl/shard/*.sv)) rtl/lib/ctu_sram_sp_256x128.sv
 SHARD_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 SHARD_OPENROAD := openroad -no_init -exit -threads 4
+SHARD_ROUTER   := openroad -no_init -exit -threads 8
+SHARD_KIT      := $(FLOW_HOME)/platforms/asap7
 
-export SHARD_BUILD
+# Views come from the routed database, or from placement where only the
+# placed shard is built (CI).
+VIEW_STAGE     ?= final
+
+export SHARD_BUILD VIEW_STAGE
 
 .PHONY: shard shard-synth shard-floorplan shard-pdn shard-scan shard-place shard-views shard-check shard-check-faults
 
@@ -38,7 +44,7 @@ $(SHARD_BUILD)/floorplan.inputs: $(SHARD_BUILD)/synth.v flow/shard/floorplan.tcl
 $(SHARD_BUILD)/pdn.inputs:       $(SHARD_BUILD)/floorplan.odb flow/shard/pdn.tcl flow/common.tcl
 $(SHARD_BUILD)/scan.inputs:      $(SHARD_BUILD)/pdn.odb flow/shard/scan.tcl flow/common.tcl
 $(SHARD_BUILD)/place.inputs:     $(SHARD_BUILD)/scan.odb flow/shard/place.tcl flow/common.tcl flow/checks.tcl constraints/ctu_shard_func.sdc
-$(SHARD_BUILD)/views.inputs:     $(SHARD_BUILD)/place.odb flow/shard/views.tcl flow/common.tcl constraints/ctu_shard_func.sdc
+$(SHARD_BUILD)/views.inputs:     $(SHARD_BUILD)/$(VIEW_STAGE).odb flow/shard/views.tcl flow/common.tcl constraints/ctu_shard_func.sdc
 
 # --------------------------------------------------------------------------
 # Stages
@@ -81,3 +87,32 @@ shard-grt: $(SHARD_BUILD)/grt.odb
 
 $(SHARD_BUILD)/cts.inputs: $(SHARD_BUILD)/place.odb flow/shard/cts.tcl flow/common.tcl flow/checks.tcl constraints/ctu_shard_func.sdc
 $(SHARD_BUILD)/grt.inputs: $(SHARD_BUILD)/cts.odb flow/shard/grt.tcl flow/common.tcl flow/checks.tcl constraints/ctu_shard_func.sdc
+
+# --------------------------------------------------------------------------
+# Detailed route, fill, extraction and GDS
+# --------------------------------------------------------------------------
+
+.PHONY: shard-route shard-final shard-gds
+
+shard-route: $(SHARD_BUILD)/route.odb
+shard-final: $(SHARD_BUILD)/final.odb
+shard-gds:   $(SHARD_BUILD)/final.gds
+
+$(SHARD_BUILD)/route.inputs: $(SHARD_BUILD)/grt.odb flow/shard/route.tcl flow/common.tcl
+$(SHARD_BUILD)/final.inputs: $(SHARD_BUILD)/route.odb flow/shard/final.tcl flow/common.tcl flow/checks.tcl constraints/ctu_shard_func.sdc
+$(SHARD_BUILD)/gds.inputs:   $(SHARD_BUILD)/final.odb scripts/stream_gds.py
+
+$(SHARD_BUILD)/route.odb: $(SHARD_BUILD)/route.inputs
+	$(SHARD_ROUTER) -log $(SHARD_BUILD)/route.log flow/shard/route.tcl > $(SHARD_BUILD)/route.out 2>&1 \
+	    || { tail -n 15 $(SHARD_BUILD)/route.out; exit 1; }
+
+# The SRAM is an abstract with no layout of its own.
+$(SHARD_BUILD)/final.gds: $(SHARD_BUILD)/gds.inputs
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(SHARD_BUILD)/final.def --top ctu_shard \
+	    --tech $(SHARD_KIT)/KLayout/asap7.lyt \
+	    --lef $(SHARD_KIT)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,--lef $(SHARD_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef $(SHARD_KIT)/lef/fakeram_256x128.lef \
+	    $(foreach vt,R L SL,--gds $(SHARD_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty 'fakeram.*' --out $@ > $(SHARD_BUILD)/gds.log 2>&1 \
+	    || { tail -n 15 $(SHARD_BUILD)/gds.log; exit 1; }

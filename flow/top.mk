@@ -62,3 +62,32 @@ $(TOP_BUILD)/clock_gates.odb: $(TOP_BUILD)/scan.odb flow/top/clock_gates.tcl $(T
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/clock_gates.odb flow/top/place.tcl $(TOP_TCL)
 	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1
+
+# --------------------------------------------------------------------------
+# Detailed route, fill, extraction and GDS
+# --------------------------------------------------------------------------
+
+.PHONY: top-route top-final top-gds
+
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds:   $(TOP_BUILD)/final.gds
+
+TOP_ROUTER := openroad -exit -no_init -threads 8
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb flow/top/route.tcl $(TOP_TCL)
+	$(TOP_ROUTER) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/top/final.tcl $(TOP_TCL) $(TOP_SDC)
+	$(TOP_OPENROAD) flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1
+
+# The register files are abstracts with no layout of their own.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb scripts/stream_gds.py build/ctu_shard/final.gds
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(TOP_BUILD)/final.def --top ctu_top \
+	    --tech $(TOP_KIT)/KLayout/asap7.lyt \
+	    --lef $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,--lef $(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --lef $(SHARD_LEF) --lef $(TOP_KIT)/lef/fakeregfile_128x64.lef \
+	    $(foreach vt,R L SL,--gds $(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --gds build/ctu_shard/final.gds \
+	    --allow-empty 'fake.*' --out $@ > $(TOP_BUILD)/gds.log 2>&1

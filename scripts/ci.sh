@@ -36,6 +36,11 @@ step model_tests     python3 -m pytest -q model
 step shard_function  signoff run signoff/ctu_shard.toml --only lock,design,bench,mutants,coverage --out build/ci/ctu_shard.function
 step top_function    signoff run signoff/ctu_top.toml --only lock,design,bench,mutants,coverage --out build/ci/ctu_top.function
 
+# Four-state reset simulation, and its run without reset
+step xcheck          make xcheck
+step xcheck_faults   make xcheck-faults
+step targets_faults  make check-targets-faults
+
 # Shard flow through placement, with its own stage checks
 step shard_place     make shard-place
 step shard_floorplan make shard-check
