@@ -62,10 +62,11 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 # --------------------------------------------------------------------------
 
 # The builder's dummy loads name an RVT inverter that it then fails to find
-# in the database (CTS-0118), so they are left out.
-set clock_buffer BUFx12_ASAP7_75t_L
+# in the database (CTS-0118), so they are left out. SLVT buffers take about
+# a quarter off the insertion delay that the top has to match.
+set clock_buffer BUFx12_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-    -sink_clustering_enable -dont_use_dummy_load
+    -sink_clustering_enable -balance_levels -dont_use_dummy_load
 puts "tree built: [expr {[clock seconds] - $start}] s"
 
 # --------------------------------------------------------------------------
@@ -73,10 +74,10 @@ puts "tree built: [expr {[clock seconds] - $start}] s"
 # --------------------------------------------------------------------------
 
 # A leaf is a tree buffer's net that reaches scan flops directly. Each SRAM
-# gets a buffer of its own beside its clock pin, fed from the net above the
-# nearest leaf, so it sits at the level of the leaves. Hung straight on the
-# net above a leaf, two SRAM pins (25 fF each) and their wire slowed the
-# leaves on that net by up to 200 ps.
+# gets a buffer of its own beside its clock pin, fed from the net two levels
+# above the nearest leaf, so it is clocked one level ahead of the flops.
+# Hung straight on a tree net, two SRAM pins (25 fF each) and their wire
+# slowed the leaves on that net by up to 200 ps.
 set leaves  {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
@@ -112,6 +113,14 @@ foreach pin $sram_pins {
     }
     set driver [lindex [lsort -integer -index 0 $nearest] 0 1]
     set feed   [[$driver findITerm A] getNet]
+
+    # One level further up, because the SRAM's 50 ps hold on its data pins
+    # would otherwise take a delay cell on every one of them.
+    foreach term [$feed getITerms] {
+        if {[$term isOutputSignal] && [[[$term getInst] getMaster] getName] eq $clock_buffer} {
+            set feed [[[$term getInst] findITerm A] getNet]
+        }
+    }
 
     set net    [odb::dbNet_create $block clknet_sram_$index]
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
@@ -168,8 +177,8 @@ set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
 
 # Hold on port paths is repaired on the top's side, so that one abstract
-# serves all four shard placements. Inside, a block's hold reads up to
-# 6 ps worse in flat timing than alone.
+# serves all four shard placements. Inside, a block's hold reads a few ps
+# worse in flat timing than alone, hence the margin.
 set_false_path -hold -from [all_inputs -no_clocks]
 set_false_path -hold -to   [all_outputs]
 
@@ -177,7 +186,7 @@ set_false_path -hold -to   [all_outputs]
 # them does the work of several BUFx2 on a hold path, so hold repair may use
 # them.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+repair_timing -hold -hold_margin 4 -max_buffer_percent 40
 set_dont_use $kit_dont_use
 puts "hold repaired: [expr {[clock seconds] - $start}] s"
 

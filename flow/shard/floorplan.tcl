@@ -20,15 +20,16 @@ set_dont_use $kit_dont_use
 # take what the site grid adds to their nominal width.
 #
 # The placed cells (scan flops, port and repair buffers and taps included)
-# take 4,038 um2 at WB_DEPTH 12. At 52% of the core less the SRAMs
-# (8 x 1,404.5 um2) the core is 19,001 um2, and at 182.79 um tall (the band
-# and two SRAM rows) it is 103.95 um wide, which leaves two channels of
-# 18.54 um.
+# take 4,160 um2 at WB_DEPTH 12. At 52% of the core less the SRAMs
+# (8 x 1,404.5 um2) the core would be 19,001 um2, and at 182.79 um tall (the
+# band and two SRAM rows) 103.95 um wide, with two channels of 18.54 um.
+# Global routing overflowed on M3 and M5 where the two SRAM rows meet, so
+# each channel is 1.08 um wider, which brings utilization to about 51%.
 set site_width  0.054
 set row_height  0.270
 set margin      0.540
 set band        14.580
-set channel     18.540
+set channel     19.620
 set sram_width  16.720
 set sram_height 84.000
 
@@ -61,8 +62,8 @@ make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
 
 # The SRAM pins sit on the west edge, so a bank's lo half is mirrored in y
 # and faces its hi half across the channel. Banks 0 and 1 form the south
-# row, 2 and 3 the north row. The row's y is a multiple of the M4 pitch
-# (48 nm), which keeps every SRAM pin on an M4 track.
+# row, 2 and 3 the north row. Each SRAM stands where its pins fall on M4
+# tracks (48 nm pitch).
 #
 # Read data leaves from the lower 37 um of an SRAM's edge. The south row is
 # also mirrored in x (lo R180, hi MX), so its read pins meet the north row's
@@ -84,6 +85,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         set orient [expr {$bank < 2 ? "MX" : "R0"}]
     }
     set y [expr {$south_row + ($bank / 2) * $sram_height}]
+
+    # Mirrored in x, an SRAM's pins fall halfway between M4 tracks, where
+    # the router found no access to them (DRT-0255). The south row stands
+    # half a pitch lower to put them back on the tracks.
+    if {$bank < 2} { set y [expr {$y - 0.024}] }
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     lappend placed "$bank$half"
 }

@@ -23,19 +23,31 @@ foreach corner {SS FF} {
 
 set ::clock_tree_built 1
 read_sdc_strict constraints/ctu_shard_func.sdc
+set_dont_use $kit_dont_use
 set_kit_rc
 
 # --------------------------------------------------------------------------
 # Global route
 # --------------------------------------------------------------------------
 
-# M1 carries the cell pins and the rails, so only a fifth of its tracks
-# is offered to the router.
-set_routing_layers -signal M1-M6 -clock M4-M6
-set_global_routing_layer_adjustment M1    0.80
-set_global_routing_layer_adjustment M2-M6 0.25
+# Signals route on M2 to M6. Most of the demand is vertical, from the
+# SRAM pins down the channels to the band, and over the SRAMs only M5 is
+# open to it. The router therefore keeps back only a tenth of each layer
+# for pin access.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.10
 
-global_route -congestion_report_file $build/grt_congestion.rpt -congestion_iterations 10 -verbose
+# The router drops a clock net's double spacing where it meets congestion
+# and then starts all its rounds again, once for each such net, so the
+# rules are taken off beforehand.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
+# Three rounds of rerouting leave some overflow for the detailed router.
+# Thirty rounds cleared it by detours of up to 480 um, which cost 600 ps of
+# setup on the write-data nets.
+global_route -congestion_report_file $build/grt_congestion.rpt -congestion_iterations 3 -allow_congestion -verbose
 puts "global route: [expr {[clock seconds] - $start}] s"
 
 # --------------------------------------------------------------------------

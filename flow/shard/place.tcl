@@ -69,9 +69,14 @@ for {set chain 0} {$chain < 4} {incr chain} {
     set tie  [$port getNet]
     $port disconnect
     $port connect $net
+    # The RTL's constant output may share its net with other constant
+    # loads. Such a net is renamed, because under the port's name a written
+    # netlist would join it to the port again.
     if {$tie ne "NULL" && [llength [$tie getITerms]] + [llength [$tie getBTerms]] <= 1} {
         foreach term [$tie getITerms] { odb::dbInst_destroy [$term getInst] }
         odb::dbNet_destroy $tie
+    } elseif {$tie ne "NULL"} {
+        $tie rename scan_tie_$chain
     }
     puts $chains [format "%-6d %8d %10s  %s %s" $chain [llength $order] \
         [expr {[llength $order] % 2 ? "yes" : "no"}] [[lindex $order 0] getName] [[lindex $order end] getName]]
