@@ -64,6 +64,33 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/clock_gates.odb flow/top/place.tcl $(TOP_TC
 	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1
 
 # --------------------------------------------------------------------------
+# Clock tree and global route settings
+# --------------------------------------------------------------------------
+
+export SHARD_LIB_FF ?= $(TOP_SHARD_VIEWS)/ctu_shard_FF.lib
+
+# The top's flops are balanced to the shard pin latency plus the mean delay
+# from the shard's clock pin to its flops at SS, taken from the shard's
+# clock report unless given on the command line.
+TOP_SHARD_CLOCKS   ?= build/ctu_shard/cts_timing.rpt
+SHARD_INSERTION_PS ?= $(shell awk '$$1 == "insertion" && $$2 == "SS" && $$3 == "all" { print $$11 }' $(TOP_SHARD_CLOCKS) 2>/dev/null)
+
+.PHONY: top-cts top-grt
+
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+
+# --------------------------------------------------------------------------
+# Clock tree and global route
+# --------------------------------------------------------------------------
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl $(TOP_TCL) constraints/ctu_top_func.sdc $(SHARD_LIB) $(SHARD_LIB_FF) $(TOP_SHARD_CLOCKS)
+	SHARD_INSERTION_PS=$(SHARD_INSERTION_PS) $(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb flow/top/grt.tcl $(TOP_TCL) constraints/ctu_top_func.sdc $(SHARD_LIB) $(SHARD_LIB_FF)
+	$(TOP_OPENROAD) flow/top/grt.tcl > $(TOP_BUILD)/grt.log 2>&1
+
+# --------------------------------------------------------------------------
 # Detailed route, fill, extraction and GDS
 # --------------------------------------------------------------------------
 

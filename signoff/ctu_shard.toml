@@ -67,3 +67,14 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 8
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Request bits [127:120] are the TCP flags. The state machine reads FIN,
+# SYN, RST and ACK only (Cutbank-CTU interface datasheet, section 6.2).
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[123]", "req_data[125]", "req_data[126]", "req_data[127]"]
+reason = "PSH, URG, ECE and CWR are carried with the request but change no line or result"

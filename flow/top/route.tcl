@@ -16,7 +16,6 @@ if {![grt::have_routes]} { error "grt.odb holds no global route" }
 
 set_routing_layers -signal M2-M7 -clock M2-M7
 detailed_route -output_drc $top_build/route_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_end_iter 64 -or_seed 1 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
 

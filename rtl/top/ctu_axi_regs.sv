@@ -443,16 +443,19 @@ module ctu_axi_regs (
   // A random power-up state breaks these invariants until the reset has
   // reached every block around this one, so the checks start only after the
   // reset has been seen for 14 edges in a row. The minimum reset of 16
-  // cycles always arms them, and a random start does so about once in 4,000.
+  // cycles always arms them. A start with every flop at 1 looks like such a
+  // history, so it counts only once check_start has shifted in 14 zeros.
   logic [13:0] check_reset_history;
+  logic [13:0] check_start;
   logic [15:0] check_armed;
 
   always_ff @(posedge clk) begin
     check_reset_history <= {check_reset_history[12:0], core_reset};
+    check_start         <= {check_start[12:0], 1'b0};
   end
 
   always_ff @(posedge clk) begin
-    if (&check_reset_history) begin
+    if (&check_reset_history && check_start == 14'd0) begin
       check_armed <= 16'hA5C3;
     end else if (core_reset) begin
       check_armed <= 16'h0000;
@@ -469,14 +472,16 @@ module ctu_axi_regs (
   // The AXI reset lasts at least 8 axi_clk edges, so six of them arm the
   // slave's checks.
   logic [5:0]  axi_check_reset_history;
+  logic [5:0]  axi_check_start;
   logic [15:0] axi_check_armed;
 
   always_ff @(posedge axi_clk) begin
     axi_check_reset_history <= {axi_check_reset_history[4:0], axi_reset};
+    axi_check_start         <= {axi_check_start[4:0], 1'b0};
   end
 
   always_ff @(posedge axi_clk) begin
-    if (&axi_check_reset_history) begin
+    if (&axi_check_reset_history && axi_check_start == 6'd0) begin
       axi_check_armed <= 16'hA5C3;
     end else if (axi_reset) begin
       axi_check_armed <= 16'h0000;

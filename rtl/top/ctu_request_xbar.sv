@@ -166,16 +166,19 @@ module ctu_request_xbar #(
   // A random power-up state breaks these invariants until the reset has
   // reached every block around this one, so the checks start only after the
   // reset has been seen for 14 edges in a row. The minimum reset of 16
-  // cycles always arms them, and a random start does so about once in 4,000.
+  // cycles always arms them. A start with every flop at 1 looks like such a
+  // history, so it counts only once check_start has shifted in 14 zeros.
   logic [13:0] check_reset_history;
+  logic [13:0] check_start;
   logic [15:0] check_armed;
 
   always_ff @(posedge clk) begin
     check_reset_history <= {check_reset_history[12:0], core_reset};
+    check_start         <= {check_start[12:0], 1'b0};
   end
 
   always_ff @(posedge clk) begin
-    if (&check_reset_history) begin
+    if (&check_reset_history && check_start == 14'd0) begin
       check_armed <= 16'hA5C3;
     end else if (core_reset) begin
       check_armed <= 16'h0000;

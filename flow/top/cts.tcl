@@ -1,0 +1,853 @@
+# ==========================================================================
+# cts.tcl  Top clock tree, shard trunk and post-tree repair
+# ==========================================================================
+
+source flow/common.tcl
+source flow/checks.tcl
+source flow/top/views.tcl
+
+set start [clock seconds]
+read_db $top_build/place.odb
+
+set block [ord::get_db_block]
+set sdc   constraints/ctu_top_func.sdc
+
+# --------------------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at FF in one session. The shard has a
+# view for each corner, the register file a typical view for both.
+set shard_lib_ff $::env(SHARD_LIB_FF)
+if {![file exists $shard_lib_ff]} { error "missing macro view $shard_lib_ff" }
+set regfile_lib [lindex $top_macro_libs 1]
+
+suppress_message STA 1212
+define_corners SS FF
+foreach {corner shard_lib} [list SS $::env(SHARD_LIB) FF $shard_lib_ff] {
+    foreach lib [concat [kit_liberty $corner] [list $shard_lib $regfile_lib]] {
+        read_liberty -corner $corner $lib
+    }
+}
+
+read_sdc_strict $sdc
+set_dont_use $kit_dont_use
+
+set_kit_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Mean delay from a shard's clock pin to its flops at SS, from the shard's
+# own clock report. The top's flops and SRAMs are balanced to the shard pin
+# latency plus this.
+set shard_insertion $::env(SHARD_INSERTION_PS)
+if {![string is double -strict $shard_insertion] || $shard_insertion <= 0} {
+    error "SHARD_INSERTION_PS is not a delay: '$shard_insertion'"
+}
+puts "shard insertion delay: $shard_insertion ps"
+
+# --------------------------------------------------------------------------
+# Measures
+# --------------------------------------------------------------------------
+
+# Worst slack and total negative slack of one corner, in ps
+proc corner_slack {corner side} {
+    set scene [sta::find_scene $corner]
+    return [format "%s %s  worst slack %7.1f  tns %9.1f" $corner $side \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+}
+
+# Clock arrival at a pin at each corner in ps, midway between early and
+# late, as the port budgets count it. The pin is on one clock.
+proc pin_latency {pin} {
+    sta::worst_slack_cmd max
+    set vertex   [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict size $arrivals]} { error "no clock arrives at $pin" }
+    return [dict map {corner time} [lindex $arrivals 1] { expr {$time * 1e12} }]
+}
+
+# Latency of each of the top's flops of one clock at one corner, in ps, by
+# the flop's name as the database spells it
+proc flop_latencies {clock corner} {
+    set found {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] [expr {[dict get $corners $corner] * 1e12}]
+    }
+    return $found
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# --------------------------------------------------------------------------
+# Payload gates
+# --------------------------------------------------------------------------
+
+# Synthesis left a payload gate with its enable tied high. The timer passes
+# no edge through such a gate, so its 40 flops went untimed, unbalanced and
+# unconstrained. The gate never closes, so its flops move onto its clock
+# input, and the gate and its tie go.
+set open_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [[$inst findITerm ENA] getNet]
+    set driver [$enable getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIEHI* [[[$driver getInst] getMaster] getName]]} continue
+    set source [[$inst findITerm CLK] getNet]
+    set gated  [[$inst findITerm GCLK] getNet]
+    foreach term [$gated getITerms] {
+        if {![$term isInputSignal]} continue
+        $term disconnect
+        $term connect $source
+    }
+    lappend open_gates [list [$inst getName] [$gated getName]]
+    if {[llength [$enable getITerms]] == 2} {
+        lappend open_gates [list [[$driver getInst] getName] [$enable getName]]
+    }
+}
+foreach entry $open_gates {
+    lassign $entry name net
+    delete_instance [get_cells $name]
+    delete_net [get_nets $net]
+}
+puts "gates that never close, removed with their ties: [llength $open_gates] cells"
+
+# A gate's enable has the cycle less the lead of the gate over its flops,
+# which is the gate's own delay and its branch's tree. With the synthesised
+# ICGx1 on branches of up to 195 flops, lane enables straight from the
+# ports missed by 75 ps, so the gates of branches over 64 flops are sized
+# up.
+set payload_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+    if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] <= 64} continue
+    $inst swapMaster $payload_gate
+    incr sized
+}
+puts "payload gates sized up: $sized"
+
+# --------------------------------------------------------------------------
+# Shard gates, divider gate and SRAM clock pins off the tree
+# --------------------------------------------------------------------------
+
+# A shard's root gate is the clock gate whose output reaches the shard's
+# clock pin. The gates are fed by a trunk of their own after the tree is
+# built, so that the builder does not bury them in the top's tree.
+set shard_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ctu_shard"} continue
+    set pin  [$inst findITerm clk]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName]/clk is not driven by a clock gate"
+    }
+    if {[llength [[$pin getNet] getITerms]] != 2} {
+        error "[$gate getName] drives more than [$inst getName]/clk"
+    }
+    dict set shard_gates [$inst getName] $gate
+}
+if {[dict size $shard_gates] != 4} { error "found [dict size $shard_gates] shard root gates, not 4" }
+
+# Each gate stands in the strip's top row, centred under its shard's pin,
+# and drives the pin over a few microns of wire. The wrapper's ICGx2 gave
+# the pin a slew of 130 ps at SS, so the gate is sized up to the kit's
+# strongest gate of the same function.
+set root_gate  [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+dict for {shard gate} $shard_gates {
+    set pin [[$block findInst $shard] findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    $gate swapMaster $root_gate
+    set gate_x    [expr {$pin_x - [$root_gate getWidth] / 2}]
+    set strip_top [[[$block findInst $shard] getBBox] yMin]
+    $gate setLocation $gate_x [expr {$strip_top - $row_height}]
+    [$gate findITerm CLK] disconnect
+    puts [format "%-8s gate %-36s at %7.2f um" $shard [$gate getName] [ord::dbu_to_microns $gate_x]]
+}
+
+# The divider gate drives axi_clk, which the tree builder takes as a clock
+# of its own and cannot time from clk. The gate is hung on the clock pin
+# after the tree is built, and the AXI branch is delayed behind the gate.
+# With both corners in one session, the timer gives a divided clock the
+# slow corner's latency up to its divider at FF too, so a delay ahead of
+# the gate would show some 100 ps of false hold misses there.
+set divider_pins [get_property [get_clocks axi_clk] sources]
+if {[llength $divider_pins] != 1} { error "axi_clk has [llength $divider_pins] sources, not 1" }
+set divider_gate [sta::sta_to_db_inst [lindex [get_cells -of_objects $divider_pins] 0]]
+if {![string match ICG* [[$divider_gate getMaster] getName]]} {
+    error "axi_clk is not declared on a clock gate"
+}
+[$divider_gate findITerm CLK] disconnect
+puts "divider gate: [$divider_gate getName]"
+
+# Every branch's delay chain starts in the row above the clock pin.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x   [ord::dbu_to_microns [$port_box xCenter]]
+set port_y   [ord::dbu_to_microns [expr {[[$block getCoreArea] yMin] + $row_height}]]
+
+# The tree builder gives macros a tree of their own, which clocks them well
+# before the flops. The register files' pins are taken off the clock and
+# hung on the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set pins {}
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne $clock_net} continue
+        $term disconnect
+        lappend pins $term
+    }
+    if {[llength $pins] != 2} { error "[$inst getName] has [llength $pins] pins on clk, not 2" }
+    dict set sram_pins [$inst getName] $pins
+}
+puts "SRAMs taken off the tree: [dict size $sram_pins]"
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# The builder's dummy loads name an RVT inverter that it then fails to find
+# in the database (CTS-0118), so they are left out. The builder puts the
+# payload gates on a tree of their own and balances it against the ungated
+# flops with delay buffers, but only to within about 100 ps, so the
+# branches are trimmed below. Without that balancing the trim took half as
+# many buffers again.
+set clock_buffer  BUFx12_ASAP7_75t_L
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+    -sink_clustering_enable -dont_use_dummy_load
+puts "tree built: [expr {[clock seconds] - $start}] s"
+
+# --------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# --------------------------------------------------------------------------
+
+# A leaf is a net of the ungated tree that reaches flops directly. Each SRAM
+# gets a buffer of its own beside its clock pins, fed from the net above the
+# nearest leaf, so it sits at the level of the leaves. Gated nets are never
+# followed, so an SRAM is never clocked through a payload gate.
+set leaves  {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set flops 0
+    foreach term [$net getITerms] {
+        if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+        set inst   [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $clock_buffer} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend pending $output }
+        } elseif {[string match SDFH* $master]} {
+            incr flops
+        }
+    }
+    if {$flops == 0 || $net eq $clock_net} continue
+    set driver [[$net getFirstOutput] getInst]
+    lappend leaves [list $driver {*}[$driver getLocation]]
+}
+if {![llength $leaves]} { error "no register leaves found under clk" }
+
+set index 0
+dict for {sram pins} $sram_pins {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    if {!$found} { error "$sram has no clock pin shape" }
+    set nearest {}
+    foreach leaf $leaves {
+        lassign $leaf driver leaf_x leaf_y
+        lappend nearest [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $driver]
+    }
+    set driver [lindex [lsort -integer -index 0 $nearest] 0 1]
+    set feed   [[$driver findITerm A] getNet]
+
+    # The pins face the strip, so the buffer stands just outside the SRAM.
+    set box [[[lindex $pins 0] getInst] getBBox]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - [$buffer_master getWidth]}]
+    } else {
+        set x [$box xMax]
+    }
+    set net    [odb::dbNet_create $block clknet_sram_$index]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins { $pin connect $net }
+    puts [format "%-28s from %-28s beside %s" $sram [$feed getName] [$driver getName]]
+    incr index
+}
+
+# --------------------------------------------------------------------------
+# Trim of the top's branches
+# --------------------------------------------------------------------------
+
+# Puts a chain of buffers in front of pins that share a net, and returns
+# the input pin of the chain's first buffer. Without a master named, the
+# buffer next to the pins is a clock buffer where it drives several pins or
+# a wire of more than 10 um, and the rest are small delay buffers. The
+# command adds a number to the names that it is given.
+set delay_buffer BUFx2_ASAP7_75t_L
+set chain_index  0
+proc delay_chain {pins count x y {master ""}} {
+    global clock_buffer delay_buffer chain_index
+    set block [ord::get_db_block]
+    lassign [[$block findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
+    set reach [expr {abs([ord::dbu_to_microns $pin_x] - $x) + abs([ord::dbu_to_microns $pin_y] - $y)}]
+    for {set i 0} {$i < $count} {incr i} {
+        set cell $master
+        if {$cell eq ""} {
+            set cell [expr {$i == 0 && ([llength $pins] > 1 || $reach > 10) ? $clock_buffer : $delay_buffer}]
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+            -buffer_name clkbuf_delay_$chain_index -net_name clknet_delay_$chain_index
+        set buffer [[[$block findITerm [lindex $pins 0]] getNet] getFirstOutput]
+        set pins   [list [[$buffer getInst] getName]/A]
+        incr chain_index
+    }
+    return $pins
+}
+
+# Flops under a net, through buffers and further gates
+proc flops_below {net} {
+    set found   {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach term [$net getITerms] {
+            if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+            set inst   [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend found [$inst getName]
+            } elseif {[$inst getFirstOutput] ne "NULL"} {
+                set output [[$inst getFirstOutput] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
+            }
+        }
+    }
+    return $found
+}
+
+# A branch is a payload gate with every flop behind it, the flops on one
+# leaf net, or one SRAM's clock pins. Each is delayed at its own input.
+set branches {}
+set pending  [list $clock_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set flops {}
+    set names {}
+    set srams {}
+    foreach term [$net getITerms] {
+        if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+        set inst   [$term getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [$inst getName]/[[$term getMTerm] getName]
+        if {$master eq $clock_buffer} {
+            lappend pending [[$inst findITerm Y] getNet]
+        } elseif {[string match SDFH* $master]} {
+            lappend flops $pin
+            lappend names [$inst getName]
+        } elseif {[[$inst getMaster] isBlock]} {
+            lappend srams $pin
+        } elseif {[string match ICG* $master]} {
+            lappend branches [list [list $pin] [flops_below [[$inst findITerm GCLK] getNet]] {} $term]
+        } else {
+            error "$pin is on the clock tree and is no buffer, flop, gate or SRAM"
+        }
+    }
+    if {[llength $flops]} {
+        lappend branches [list $flops $names {} [$net getFirstOutput]]
+    }
+    if {[llength $srams]} {
+        lappend branches [list $srams {} $srams [$net getFirstOutput]]
+    }
+}
+
+# Mean latency of each branch at SS, in ps, or an empty string for a
+# branch that reaches no core_clk flop
+proc branch_means {branches} {
+    set latencies [flop_latencies core_clk SS]
+    return [lmap branch $branches {
+        lassign $branch inputs flops srams
+        set times [lmap flop $flops {
+            if {![dict exists $latencies $flop]} continue
+            dict get $latencies $flop
+        }]
+        foreach pin $srams { lappend times [dict get [pin_latency $pin] SS] }
+        expr {[llength $times] ? [mean $times] : ""}
+    }]
+}
+
+# Each branch below the latest one gets delay buffers until it is within
+# one buffer of it. The count is rounded down: rounded to the nearest, a
+# branch could pass the latest one by half a buffer, and the next pass
+# then trimmed every other branch to it, so the latest crept up by about
+# 10 ps a pass. Each pass learns the buffer's delay from the one before.
+set buffer_delay 20.0
+set report       {}
+set counts       {}
+set previous     {}
+estimate_parasitics -placement
+for {set pass 0} {1} {incr pass} {
+    set means  [branch_means $branches]
+    set known  [lsearch -all -inline -not -exact $means ""]
+    set target [tcl::mathfunc::max {*}$known]
+
+    set steps {}
+    foreach count $counts before $previous after $means {
+        if {$count > 0} { lappend steps [expr {($after - $before) / $count}] }
+    }
+    if {[llength $steps]} { set buffer_delay [mean $steps] }
+
+    set counts {}
+    set next   {}
+    foreach branch $branches branch_mean $means {
+        lassign $branch inputs flops srams place
+        set count [expr {$branch_mean eq "" ? 0 : int(($target - $branch_mean) / $buffer_delay)}]
+        if {$count > 0} {
+            lassign [$place getAvgXY] found x y
+            set inputs [delay_chain $inputs $count [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            set place  [$block findITerm [lindex $inputs 0]]
+        }
+        lappend counts $count
+        lappend next [list $inputs $flops $srams $place]
+    }
+    set branches $next
+    set added    [tcl::mathop::+ {*}$counts]
+    lappend report [format "trim pass %d  branches %3d  means %6.1f to %6.1f ps  buffer %4.1f ps  buffers added %4d" \
+        $pass [llength $known] [tcl::mathfunc::min {*}$known] $target $buffer_delay $added]
+    puts [lindex $report end]
+    if {$added == 0} break
+    if {$pass == 4} { error "branches not trimmed in 4 passes" }
+    set previous $means
+    estimate_parasitics -placement
+}
+
+# --------------------------------------------------------------------------
+# Shard trunk
+# --------------------------------------------------------------------------
+
+# The trunk leaves the clock pin in one buffer, enters the strip in
+# another, and splits east and west. Each side's buffer stands midway
+# between its two shard gates, and the strip's buffer midway between the
+# sides, so the four gates sit at equal wire lengths from the pin. The
+# trunk's long wires take the kit's larger buffers, which gave the shard
+# pins 30 ps less latency than BUFx12.
+set gates {}
+dict for {shard gate} $shard_gates {
+    [$gate findITerm CLK] connect $clock_net
+    lappend gates [list [ord::dbu_to_microns [lindex [$gate getLocation] 0]] [$gate getName]/CLK]
+}
+estimate_parasitics -placement
+
+set gates     [lsort -real -index 0 $gates]
+set gate_pins [lmap entry $gates { lindex $entry 1 }]
+set gate_y    [ord::dbu_to_microns [lindex [[lindex [dict values $shard_gates] 0] getLocation] 1]]
+set trunk_y   [expr {$gate_y - 2 * [ord::dbu_to_microns $row_height]}]
+set west_x    [expr {([lindex $gates 0 0] + [lindex $gates 1 0]) / 2}]
+set east_x    [expr {([lindex $gates 2 0] + [lindex $gates 3 0]) / 2}]
+set root_x    [expr {($west_x + $east_x) / 2}]
+
+set shard_root [delay_chain $gate_pins 1 $root_x $trunk_y BUFx24_ASAP7_75t_L]
+delay_chain [lrange $gate_pins 0 1] 1 $west_x $trunk_y BUFx16f_ASAP7_75t_L
+delay_chain [lrange $gate_pins 2 3] 1 $east_x $trunk_y BUFx16f_ASAP7_75t_L
+set shard_root [delay_chain $shard_root 1 $port_x $port_y BUFx16f_ASAP7_75t_L]
+
+# --------------------------------------------------------------------------
+# Balance of the branches at the clock pin
+# --------------------------------------------------------------------------
+
+# The divider gate stands at the root, in the row above the clock pin. The
+# tree builder moves it to its AXI flops, 85 um away, where its clock pin
+# loaded the pin's net with 16 fF of wire and made every branch 55 ps late.
+$divider_gate setLocation [ord::microns_to_dbu $port_x] [ord::microns_to_dbu $port_y]
+[$divider_gate findITerm CLK] connect $clock_net
+
+set axi_root [lmap term [[[$divider_gate findITerm GCLK] getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    string cat [[$term getInst] getName]/[[$term getMTerm] getName]
+}]
+set top_root [lmap term [$clock_net getITerms] {
+    set pin [[$term getInst] getName]/[[$term getMTerm] getName]
+    if {$pin in [concat $shard_root [list [$divider_gate getName]/CLK]]} continue
+    set pin
+}]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean shard pin latency at SS, in ps
+proc shard_pin_latency {} {
+    global shard_gates
+    return [mean [lmap shard [dict keys $shard_gates] { dict get [pin_latency $shard/clk] SS }]]
+}
+
+# The top's tree gets a root buffer at the clock pin too, so that the pin
+# drives three short stubs and a chain added to one branch barely moves the
+# others. Before this, the first chains moved the other branches by 40 ps.
+set top_root [delay_chain $top_root 1 $port_x $port_y $clock_buffer]
+
+# The top's flops and SRAMs must see their edge when the shard's flops do,
+# at the shard pin latency plus the shard's insertion delay, and the AXI
+# flops with the top's core_clk flops. Each branch that is early against
+# the latest one by a buffer or more gets delay buffers at its root. As in
+# the trim, counts are rounded down, so that no branch passes the latest
+# one, and each branch learns its own buffer delay from its last step. A
+# chain ahead of a clock buffer, as in the AXI branch, adds a few ps more
+# than the trim's chains, so the first guess is a quarter over theirs.
+set roots  [dict create top $top_root shards $shard_root axi $axi_root]
+set delays [dict create top [expr {1.25 * $buffer_delay}] shards [expr {1.25 * $buffer_delay}] axi [expr {1.25 * $buffer_delay}]]
+set counts {}
+estimate_parasitics -placement
+for {set step 0} {1} {incr step} {
+    set pin_latency [shard_pin_latency]
+    set latencies   [dict create \
+        top    [mean [dict values [flop_latencies core_clk SS]]] \
+        shards [expr {$pin_latency + $shard_insertion}] \
+        axi    [mean [dict values [flop_latencies axi_clk SS]]]]
+    set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+    lappend report [format "balance step %d  shard pins %6.1f  shard flops %6.1f  top flops %6.1f  AXI flops %6.1f ps" \
+        $step $pin_latency [dict get $latencies shards] [dict get $latencies top] [dict get $latencies axi]]
+    puts [lindex $report end]
+
+    dict for {branch count} $counts {
+        set delay [expr {([dict get $latencies $branch] - [dict get $previous $branch]) / $count}]
+        if {$delay > 0} { dict set delays $branch $delay }
+    }
+    set counts {}
+    dict for {branch latency} $latencies {
+        set count [expr {int(($latest - $latency) / [dict get $delays $branch])}]
+        if {$count > 0} { dict set counts $branch $count }
+    }
+    if {![dict size $counts]} break
+    if {$step == 6} { error "clock branches not balanced in 6 steps" }
+
+    dict for {branch count} $counts {
+        dict set roots $branch [delay_chain [dict get $roots $branch] $count $port_x $port_y]
+    }
+    set previous $latencies
+    estimate_parasitics -placement
+}
+
+# --------------------------------------------------------------------------
+# Tree repair and legalization
+# --------------------------------------------------------------------------
+
+repair_clock_nets
+detailed_placement
+puts "tree balanced: [expr {[clock seconds] - $start}] s"
+
+# --------------------------------------------------------------------------
+# Scan chains in clock order
+# --------------------------------------------------------------------------
+
+# Placement stitched each chain by location, so nearly every hop joined two
+# leaf nets, and their skew at FF broke hold on 11,000 scan inputs. Each
+# chain keeps its flops, its first and last flop and its ports, and the
+# flops between are regrouped by leaf net, so that most hops share a leaf
+# buffer. The chains grow from about 2 to about 6 um a hop.
+
+# Scan inputs reached from a net through buffers, and the buffers passed
+proc scan_successors {net} {
+    set found   {}
+    set passed  {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[[$term getMTerm] getName] eq "SI"} {
+                lappend found $inst
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend passed  $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return [list $found $passed]
+}
+
+# Length in um of the hops between flops and the number of hops between leaf nets
+proc chain_cost {flops} {
+    set length 0.0
+    set across 0
+    foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+        lassign [$from getLocation] x0 y0
+        lassign [$to getLocation] x1 y1
+        set length [expr {$length + [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+        if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} { incr across }
+    }
+    return [list $length $across]
+}
+
+set ports {}
+foreach bterm [$block getBTerms] { dict set ports [string map {"\\" ""} [$bterm getName]] $bterm }
+
+# New order of one chain: its leaf nets by their mean place along the old
+# chain, and within a net, each next flop the nearest one left
+proc clock_order {members} {
+    set groups {}
+    set index  0
+    foreach flop [lrange $members 1 end-1] {
+        lassign [$flop getLocation] x y
+        dict lappend groups [[$flop findITerm CLK] getNet] [list $flop $x $y [incr index]]
+    }
+    set ranked [lsort -real -index 0 [lmap {net entries} $groups {
+        list [mean [lmap entry $entries { lindex $entry 3 }]] $entries
+    }]]
+
+    set order [list [lindex $members 0]]
+    lassign [[lindex $members 0] getLocation] x y
+    foreach group $ranked {
+        set left [lindex $group 1]
+        while {[llength $left]} {
+            set distances [lmap entry $left { expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)} }]
+            set nearest   [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+            lassign [lindex $left $nearest] flop x y
+            lappend order $flop
+            set left [lreplace $left $nearest $nearest]
+        }
+    }
+    return [lappend order [lindex $members end]]
+}
+
+# The top's own chains are those whose scan input reaches a top flop. The
+# other scan inputs pass to the shards.
+set chain_file [open $top_build/cts_scan_chains.txt w]
+set bypassed   {}
+set chains     0
+for {set port 0} {[dict exists $ports "scan_in\[$port\]"]} {incr port} {
+    set net     [[dict get $ports "scan_in\[$port\]"] getNet]
+    set members {}
+    while 1 {
+        lassign [scan_successors $net] next passed
+        if {![llength $next]} break
+        if {[llength $next] > 1} { error "[$net getName] feeds [llength $next] scan inputs" }
+        if {[llength $members]} { lappend bypassed {*}[lmap inst $passed { $inst getName }] }
+        lappend members [lindex $next 0]
+        set net [[[lindex $next 0] findITerm QN] getNet]
+    }
+    if {![llength $members]} continue
+    if {[llength $members] < 3} { error "chain $port has [llength $members] flops" }
+    incr chains
+
+    set order  [clock_order $members]
+    set source [[[lindex $order 0] findITerm QN] getNet]
+    puts $chain_file "$port [[lindex $order 0] getName]"
+    foreach flop [lrange $order 1 end] {
+        set pin [$flop findITerm SI]
+        $pin disconnect
+        $pin connect $source
+        set source [[$flop findITerm QN] getNet]
+        puts $chain_file "$port [$flop getName]"
+    }
+
+    lassign [chain_cost $members] length_before across_before
+    lassign [chain_cost $order]   length_after  across_after
+    lappend report [format "scan chain %d  flops %5d  hops between leaf nets %5d to %4d  length %7.0f to %7.0f um" \
+        $port [llength $order] $across_before $across_after $length_before $length_after]
+    puts [lindex $report end]
+}
+close $chain_file
+if {$chains != 4} { error "found $chains scan chains in the top, not 4" }
+
+# Buffers that only served the old hops now drive nothing and go. They are
+# removed by the resizer, because repair_design later stopped on their
+# stale pins when they were deleted behind its back (ORD-2018). With no
+# names, remove_buffers would strip every buffer of the design.
+set removed 0
+while 1 {
+    set idle {}
+    foreach name [lsort -unique $bypassed] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        lappend idle $name
+    }
+    if {![llength $idle]} break
+    remove_buffers {*}$idle
+    if {[llength [lmap name $idle { if {[$block findInst $name] eq "NULL"} continue; set name }]]} {
+        error "remove_buffers kept scan buffers that drive nothing"
+    }
+    incr removed [llength $idle]
+}
+puts "scan buffers removed: $removed"
+
+# --------------------------------------------------------------------------
+# Constraints on the built tree
+# --------------------------------------------------------------------------
+
+# Port budgets now count from the register nearest the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc_strict $sdc
+
+estimate_parasitics -placement
+report_clock_skew -setup -scenes SS -digits 1
+report_clock_skew -hold  -scenes FF -digits 1
+puts "before repair: [corner_slack SS max]"
+puts "before repair: [corner_slack FF min]"
+
+# --------------------------------------------------------------------------
+# Setup and hold repair
+# --------------------------------------------------------------------------
+
+# As in placement, scan_en and test_mode are freed so that repair reaches
+# the flops' scan pins and the shift paths get their hold buffers. Their
+# own paths carry no timing, since every mode holds them constant.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+
+repair_design
+repair_timing -setup -repair_tns 100
+puts "setup repaired: [expr {[clock seconds] - $start}] s"
+
+set before_hold {}
+foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
+
+# Hold on the shards' port paths is repaired here, on the top's side, so
+# that one shard abstract serves all four placements. The kit's delay cells
+# are barred with the fractional drives, but one of them does the work of
+# several BUFx2 on a hold path, so hold repair may use the two smallest.
+# With HB4 it put 250 ps at SS on lane inputs that needed 30 at FF, and
+# broke their setup.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+set_dont_use $kit_dont_use
+puts "hold repaired: [expr {[clock seconds] - $start}] s"
+
+set hold_cells 0
+set hold_area  0.0
+foreach inst [$block getInsts] {
+    if {[dict exists $before_hold [$inst getName]]} continue
+    incr hold_cells
+    set master    [$inst getMaster]
+    set hold_area [expr {$hold_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+unset_path_exceptions -from [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Tree and timing reports
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_file $top_build/cts_timing.rpt
+set file [open $report_file w]
+
+foreach line $report { puts $file $line }
+
+# Top flops of each clock
+foreach clock {core_clk axi_clk} {
+    foreach corner {SS FF} {
+        set times [dict values [flop_latencies $clock $corner]]
+        set low   [tcl::mathfunc::min {*}$times]
+        set high  [tcl::mathfunc::max {*}$times]
+        puts $file [format "insertion %-2s %-8s flops  pins %5d  min %6.1f  max %6.1f  mean %6.1f  spread %5.1f ps" \
+            $corner $clock [llength $times] $low $high [mean $times] [expr {$high - $low}]]
+    }
+}
+
+# Every SRAM clock pin
+foreach corner {SS FF} {
+    dict for {sram pins} $sram_pins {
+        foreach pin $pins {
+            set name $sram/[[$pin getMTerm] getName]
+            puts $file [format "insertion %-2s SRAM  %-40s %6.1f ps" $corner $name [dict get [pin_latency $name] $corner]]
+        }
+    }
+}
+
+# Each shard's gate and pin, and its flops at the pin latency plus the
+# shard's own insertion delay (SS only, as the shard reports it)
+foreach corner {SS FF} {
+    dict for {shard gate} $shard_gates {
+        set at_gate [dict get [pin_latency [$gate getName]/CLK] $corner]
+        set at_pin  [dict get [pin_latency $shard/clk] $corner]
+        set line [format "insertion %-2s shard %-8s gate %6.1f  pin %6.1f ps" $corner $shard $at_gate $at_pin]
+        if {$corner eq "SS"} {
+            append line [format "  flops about %6.1f ps" [expr {$at_pin + $shard_insertion}]]
+        }
+        puts $file $line
+    }
+}
+
+# Each gated branch: the gate's clock pin and the flops behind it
+set branch_file [open $top_build/cts_branches.rpt w]
+puts $branch_file [format "%-2s  %-44s %7s %6s %7s %7s %7s" corner gate "gate ps" flops "min ps" "max ps" "mean ps"]
+foreach corner {SS FF} {
+    set latencies [dict merge [flop_latencies core_clk $corner] [flop_latencies axi_clk $corner]]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set times [lmap flop [flops_below [[$inst findITerm GCLK] getNet]] {
+            if {![dict exists $latencies $flop]} continue
+            dict get $latencies $flop
+        }]
+        if {![llength $times]} continue
+        puts $branch_file [format "%-6s  %-44s %7.1f %6d %7.1f %7.1f %7.1f" $corner [$inst getName] \
+            [dict get [pin_latency [$inst getName]/CLK] $corner] [llength $times] \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+    }
+}
+close $branch_file
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+puts $file [format "hold cells added: %d, %.1f um2 (%.2f%% of standard-cell area %.1f um2)" \
+    $hold_cells $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+foreach {corner side} {SS max FF min SS min FF max} {
+    puts $file "slack: [corner_slack $corner $side]"
+}
+close $file
+
+foreach {corner side} {SS max FF min} {
+    set check [expr {$side eq "max" ? "-setup" : "-hold"}]
+    report_clock_skew $check -scenes $corner -digits 1 >> $report_file
+    report_checks -path_delay $side -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+        -fields {fanout cap slew} -digits 1 >> $report_file
+}
+
+# Worst hold paths into and out of the shards
+set shard_cells [get_cells [dict keys $shard_gates]]
+set shard_in    [get_pins -of_objects $shard_cells -filter "direction == input"]
+set shard_out   [get_pins -of_objects $shard_cells -filter "direction == output"]
+report_checks -path_delay min -scenes FF -to   $shard_in  -fields {fanout cap slew} -digits 1 >> $report_file
+report_checks -path_delay min -scenes FF -from $shard_out -fields {fanout cap slew} -digits 1 >> $report_file
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_design_area >> $report_file
+report_cts -out_file $top_build/cts_tree.rpt
+
+puts [exec grep -E {^(trim|balance|insertion|hold cells|slack)} $report_file]
+puts "cts stage: [expr {[clock seconds] - $start}] s"
+
+# --------------------------------------------------------------------------
+# Stage checks
+# --------------------------------------------------------------------------
+
+check_constrained
+check_macros
+global_connect
+check_supplies
+
+# --------------------------------------------------------------------------
+# Checkpoint
+# --------------------------------------------------------------------------
+
+write_db $top_build/cts.odb
