@@ -409,14 +409,21 @@ planned).
 6.2 Shard
 ---------
 
-A shard's eight SRAMs stand in two rows of two banks. In each bank the ``lo``
-SRAM is mirrored (MY) and the ``hi`` SRAM is in R0, so their pins face a
-channel of about 19 um between them. Banks 0 and 1 form the south row and
-banks 2 and 3 the north row.
+A shard's eight SRAMs stand in two rows of two banks. Banks 0 and 1 form the
+south row and banks 2 and 3 the north row. In the north row each bank's
+``lo`` SRAM is mirrored (MY) and its ``hi`` SRAM is in R0, so their pins face
+a channel of 19.64 um between them. The south row is also mirrored in x
+(``lo`` R180, ``hi`` MX) and stands 24 nm lower, which keeps its pins on the
+M4 tracks. An SRAM's read pins are in the lower 37 um of its edge, so the
+read pins of both rows meet at the middle of the channel, and the south
+row's address and clock pins face the band.
 
-The channels are logic regions, not routing gaps. Each holds its bank's
-write-back group, write-data and read-data registers and read gating, and the
-bank mux is an AND-OR that combines along the channel. A band about 14 um tall
+The channels are logic regions, not routing gaps. Each holds its banks'
+write-back groups, write-data and read-data registers and read gating. The
+bank mux ORs the two banks of a channel (0 and 2 west, 1 and 3 east) in
+that channel, so one line a channel runs down to the band. The channel
+width is set by global routing, which overflowed at 18.5 um where the two
+rows meet (Cutbank-CTU run table, run 09). A band about 14 um tall
 along the south edge holds the request side of S1 to S6, the forwarding
 network and the update logic. The share of cells in each region is checked in
 the density map of the first placement, and the band grows if it is over.
@@ -529,16 +536,16 @@ recorded in runs/.
    =======================  ===============  ===================================
 
 The first synthesis and placement replaced the estimates as follows (run 05
-in the Cutbank-CTU run table). ``WB_DEPTH`` is 12, the depth within 4 to 12 that comes
+in the Cutbank-CTU run table, and run 09 where marked). ``WB_DEPTH`` is 12, the depth within 4 to 12 that comes
 nearest the shard estimate, since depth 8 gave only 17,193 cells.
 
 .. table:: Measured sizes
 
    =======================  ===================  ===========================
-   Figure                   Planned              Measured (run 05)
+   Figure                   Planned              Measured
    =======================  ===================  ===========================
-   shard outline            109 x 184 um         105.08 x 183.87 um
-   shard SRAM channels      19 um                18.54 um
+   shard outline            109 x 184 um         107.24 x 183.87 um (run 09)
+   shard SRAM channels      19 um                19.64 um (run 09)
    shard cells              23,000               19,988 at synthesis,
                                                  21,749 placed
    shard flops              about 4,700          6,149
