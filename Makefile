@@ -54,7 +54,7 @@ clean:
 # Layout pictures for the README (generated, committed)
 # ----------------------------------------------------------------------------
 
-pictures: shard-place top-place
+pictures: shard-final top-final
 	mkdir -p doc/images
-	openroad -python scripts/layout_image.py build/ctu_shard/place.odb doc/images/ctu_shard_place.png 300 > build/pictures.log 2>&1
-	openroad -python scripts/layout_image.py build/ctu_top/place.odb doc/images/ctu_top_place.png 900 >> build/pictures.log 2>&1
+	openroad -python scripts/layout_image.py build/ctu_shard/final.odb doc/images/ctu_shard_final.png 300 > build/pictures.log 2>&1
+	openroad -python scripts/layout_image.py build/ctu_top/final.odb doc/images/ctu_top_final.png 900 >> build/pictures.log 2>&1

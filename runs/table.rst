@@ -10,10 +10,12 @@ Each row is one run of the flow that decided something. Slack is at the SS
 corner with 5% OCV, 25 ps setup and 10 ps hold uncertainty, ideal clocks and
 placement parasitics, in mode func. Hold is the worst min slack at SS with
 ideal clocks, which the clock tree will replace, except in run 08, which
-has a built tree. Global routing has been tried once (run 08) and was
-stopped with overflow left, so overflow is "open" there. DRC count is not
-measured (n/m) in any run. Area is
-standard-cell area after placement, macros excluded.
+has a built tree. Runs 09 and 10 have a built tree: run 09 gives routed
+estimates after global routing, and run 10 the sign-off command's figures
+on the extracted layout, whose DRC count is the deck's markers in its
+sampled windows. Run 08 was stopped with overflow left ("open"). Area is
+standard-cell area (after placement up to run 06, after the tree in run 09,
+final in run 10), macros excluded.
 
 .. table:: Runs
 
@@ -29,6 +31,8 @@ standard-cell area after placement, macros excluded.
    06    ctu_shard  7424f1f     placement    -0.3       -0.5       n/m       n/m    n/m    4,103
    06    ctu_top    7424f1f     placement    +0.9       0.0        -9.0 SS   n/m    n/m    8,690
    08    ctu_shard  6a551c8     clock tree   -0.3       -0.3       -26.3 FF  open   n/m    4,870
+   09    ctu_shard  0b52391     global rte   -82.9      -8,801.1   -72.2 FF  637    n/m    4,757
+   10    ctu_shard  cc67124     GDS          -216.3     -42,198.6  -85.4 SS  0      10,586 4,678
    ====  =========  ==========  ===========  =========  =========  ========  =====  =====  ==========
 
 The column "RTL at" names the commit that holds the RTL of the run. The

@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_image.py  PNG picture of a placed database
+# layout_image.py  PNG picture of a placed or routed database
 # ============================================================================
 
 # Run with openroad -python. Draws the die, macros in grey with their

@@ -10,53 +10,59 @@ forwarding. Results return to each lane in arrival order through a reorder
 buffer on a 128x64 register file. Configuration and counters sit behind
 AXI4-Lite. The block is built in ASAP7 at 1.2 GHz (833 ps).
 
-![Placed top level: four shards in a row, the strip with lanes, crossbars and reorder-buffer register files below](doc/images/ctu_top_place.png)
+![Routed shard partition: eight SRAMs in two rows, logic in the two channels and the south band](doc/images/ctu_shard_final.png)
 
-The picture is the placed top of run 06 (macros grey, standard cells blue).
+The picture is the routed shard of run 10 (SRAMs grey, standard cells blue).
 
 ## Targets and results
 
-Figures come from commit 7424f1f (runs/table.rst, run 06) and, for the
-bench and mutants, from the sign-off command's checks on the RTL of commit
-6a551c8, which differs from it only in the testbench. Slack is at
-SS with 5% OCV and ideal clocks after placement; nothing has been routed.
+Figures come from commit 9e19271 (runs/table.rst, runs 09 and 10), whose
+shard flow is unchanged since; the sign-off run of the shard used the RTL of
+commit cc67124, which differs only in simulation checks. Timing is
+extracted, with 5% OCV, at the corner named. The top was being routed at
+the time of writing and has no figures of its own yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, top | 833 ps | WNS +0.9 ps, TNS 0 (placed) | run 06 |
-| Core clock, shard | 833 ps | WNS -0.3 ps, TNS -0.5 ps (placed) | run 06 |
+| Core clock, shard, setup | 833 ps | WNS -216.3 ps SS, -41.1 ps TT | run 10, `signoff` slack |
+| Hold, shard | 0 | -85.4 ps SS, -78.5 ps FF (port paths) | run 10, `signoff` slack |
 | Request to result, no contention | at most 18 cycles | 16 cycles | bench run latency |
 | Lane throughput, uniform flows | at least 98% | 100% | bench run workload |
 | Both lanes on one shard | at least 98% | 100% | bench run one_shard |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff` mutants |
 | Mutants caught, shard | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff` mutants |
-| Shard utilization (plan's count) | 52% | 52.8% | run 06, floorplan check |
-| Channels between partitions | at most 12 um | 6.37 um | run 06 |
-| Die aspect | about 2:1 | 442.9 x 225.5 um (1.96) | run 06 |
-| SLVT share | at most 28% | shard 4.5%, top not measured | run 06 |
-| Skew, insertion delay | 100 ps, 600 / 714 ps | not measured (no clock tree yet) | |
-| Hold buffers | under 10% of cell area | not measured | |
-| Idle power | at most 15% of full load | not measured | |
-| Static IR drop | 3% per rail (2.0% top, 1.0% shard) | not measured | |
-| Sign-off | SIGNOFF PASS at both levels | not run in full | |
+| Coverage, lines and branches | 90% | top 100% and 99.5%, shard 100% and 98.7% | `signoff` coverage |
+| Shard utilization (plan's count) | 52% | 50.8% placed | run 09, floorplan check |
+| Shard outline | | 107.24 x 183.87 um | run 10 |
+| Channels between partitions | at most 12 um | 6.37 um | top floorplan |
+| Skew, shard registers | 100 ps | 149.7 ps | run 10, `signoff` clocks |
+| Insertion delay, shard | 600 / 714 ps in total | 358.5 ps inside the shard (SS) | run 10 |
+| Hold buffers, shard | under 10% of cell area | 8.8% after the tree | run 09 |
+| SLVT share, shard | at most 28% | 4.1% placed | run 09 |
+| Static IR drop, shard | 1.0% of the 3% | 0.89% | run 10, `signoff` ir |
+| Idle power | at most 15% of full load | not measured on the final layout | |
+| Sign-off | SIGNOFF PASS at both levels | shard FAIL (21 pass, 6 fail), top not run | run 10 |
 
 ## Status
 
 Closed: the interface datasheet and implementation plan (doc/), the plan
 review table, the Python reference model and its tests, the two Murphi
-models (`make model`), the RTL of both levels, the self-checking testbench
-(ten tests, all passing on the RTL through the sign-off command's bench
-check), constraints for modes func and shift at both levels, and the flow
-from synthesis to placement at both levels with scan flops and clock gates.
+models (`make model`), the RTL of both levels, the self-checking testbench,
+constraints for modes func and shift at both levels, and the flow from
+synthesis to GDS at both levels (scan, clock tree, global and detailed
+route, fill, extraction, views). The shard routes with no router
+violation. The project's own checks exist, each with a bad-input case:
+scan shift through every chain, a four-state reset run, flat timing and
+a clock report across both levels, and the targets that `signoff` does not
+measure. The shard's scan shift run passes through its four chains.
 
-Open: clock trees (a first shard tree, run 08, misses skew and hold-cell
-area), routing, extraction, the hand-off views and the full
-sign-off runs; coverage (from RTL freeze); the clock report, flat timing,
-scan shift simulation, four-state reset simulation, idle power, IR drop and
-the other project checks. The surviving mutants are listed with their
-reasons in runs/07_mutants.rst (two packet-count saturation bits need 2^24
-updates of one flow, and the others change no output). The design
-is not signed off.
+Open: every item of signoff/pending. The shard misses setup on routed
+write-data paths, hold on its port paths, skew, slew, and the routing,
+DRC and LVS checks (corner-spacing markers and three wires lost in the GDS
+merge). The top's routed database, its sign-off run, flat timing, the clock
+report, the top's scan run and the target check have not been run on a
+final layout. RTL freeze has not been declared. The design is not signed
+off.
 
 ## Using the repository
 
@@ -67,8 +73,9 @@ sign-off. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants through `signoff`, shard flow to placement with its checks, floorplan check, early sign-off of both levels |
-| `make shard-place`, `make top-place` | flow stages, each with a checkpoint under build/ |
+| `make ci` | the test command: model tests, bench, mutants and coverage through `signoff`, the four-state reset run, shard flow to placement with its checks, floorplan check, early sign-off of both levels |
+| `make shard-gds`, `make top-gds` | the flow of one level to GDS, each stage with a checkpoint under build/ |
+| `make signoff` | both levels to GDS, `signoff` on each, then the scan, reset, flat-timing, clock and target checks (hours) |
 | `make function` | lock, design and bench checks of both levels |
 | `make model` | the Murphi models (outside CI) |
 | `make pictures` | the layout pictures in doc/images |
