@@ -33,6 +33,7 @@ final in run 10), macros excluded.
    08    ctu_shard  6a551c8     clock tree   -0.3       -0.3       -26.3 FF  open   n/m    4,870
    09    ctu_shard  0b52391     global rte   -82.9      -8,801.1   -72.2 FF  637    n/m    4,757
    10    ctu_shard  cc67124     GDS          -216.3     -42,198.6  -85.4 SS  0      10,586 4,678
+   11    ctu_top    cc67124     GDS          -111.4     -9,902.0   -27.9 FF  0      n/m    9,164
    ====  =========  ==========  ===========  =========  =========  ========  =====  =====  ==========
 
 The column "RTL at" names the commit that holds the RTL of the run. The

@@ -10,22 +10,25 @@ forwarding. Results return to each lane in arrival order through a reorder
 buffer on a 128x64 register file. Configuration and counters sit behind
 AXI4-Lite. The block is built in ASAP7 at 1.2 GHz (833 ps).
 
-![Routed shard partition: eight SRAMs in two rows, logic in the two channels and the south band](doc/images/ctu_shard_final.png)
+![Routed top level: four shard partitions in a row, the strip with lanes, crossbars and reorder-buffer register files below](doc/images/ctu_top_final.png)
 
-The picture is the routed shard of run 10 (SRAMs grey, standard cells blue).
+The picture is the routed top of run 11 (macros grey, standard cells blue).
 
 ## Targets and results
 
-Figures come from commit 9e19271 (runs/table.rst, runs 09 and 10), whose
-shard flow is unchanged since; the sign-off run of the shard used the RTL of
-commit cc67124, which differs only in simulation checks. Timing is
-extracted, with 5% OCV, at the corner named. The top was being routed at
-the time of writing and has no figures of its own yet.
+Figures come from the layouts built at commit cc67124 (runs/table.rst, runs
+09 to 11): the shard's sign-off run, the top's own extracted timing, and
+the project's flat timing, clock report and scan runs on both final
+netlists. Timing is extracted, with 5% OCV, at the corner named. The top's
+sign-off run was started on that layout and had not ended when these
+figures were written.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, shard, setup | 833 ps | WNS -216.3 ps SS, -41.1 ps TT | run 10, `signoff` slack |
 | Hold, shard | 0 | -85.4 ps SS, -78.5 ps FF (port paths) | run 10, `signoff` slack |
+| Core clock, top, setup | 833 ps | WNS -111.4 ps SS (500 endpoints) | run 11, `signoff` slack |
+| Flat timing, both levels | 0 | setup -216.3 ps SS, +53.2 ps FF; hold -86.1 ps SS, -34.4 ps FF | `make flat-timing`, func |
 | Request to result, no contention | at most 18 cycles | 16 cycles | bench run latency |
 | Lane throughput, uniform flows | at least 98% | 100% | bench run workload |
 | Both lanes on one shard | at least 98% | 100% | bench run one_shard |
@@ -35,13 +38,14 @@ the time of writing and has no figures of its own yet.
 | Shard utilization (plan's count) | 52% | 50.8% placed | run 09, floorplan check |
 | Shard outline | | 107.24 x 183.87 um | run 10 |
 | Channels between partitions | at most 12 um | 6.37 um | top floorplan |
-| Skew, shard registers | 100 ps | 149.7 ps | run 10, `signoff` clocks |
-| Insertion delay, shard | 600 / 714 ps in total | 358.5 ps inside the shard (SS) | run 10 |
+| Skew, every flop and SRAM pin of both levels | 100 ps | 197.4 ps SS, 112.9 ps FF | `make clock-report` |
+| Insertion delay | 600 ps core, 714 ps divided | 641.5 ps core, 615.6 ps axi_clk (SS) | `make clock-report` |
 | Hold buffers, shard | under 10% of cell area | 8.8% after the tree | run 09 |
 | SLVT share, shard | at most 28% | 4.1% placed | run 09 |
 | Static IR drop, shard | 1.0% of the 3% | 0.89% | run 10, `signoff` ir |
 | Idle power | at most 15% of full load | not measured on the final layout | |
-| Sign-off | SIGNOFF PASS at both levels | shard FAIL (21 pass, 6 fail), top not run | run 10 |
+| Scan shift through every chain | 20 chains at the top | 20 of 20 good | `make scan-sim-top` |
+| Sign-off | SIGNOFF PASS at both levels | shard FAIL (21 pass, 6 fail), top not finished | run 10 |
 
 ## Status
 
@@ -59,9 +63,11 @@ measure. The shard's scan shift run passes through its four chains.
 Open: every item of signoff/pending. The shard misses setup on routed
 write-data paths, hold on its port paths, skew, slew, and the routing,
 DRC and LVS checks (corner-spacing markers and three wires lost in the GDS
-merge). The top's routed database, its sign-off run, flat timing, the clock
-report, the top's scan run and the target check have not been run on a
-final layout. RTL freeze has not been declared. The design is not signed
+merge). The top misses setup on request-crossbar paths and hold on lane
+inputs, and gate-level runs from an all-ones start stop on a shard check.
+Across both levels skew and core insertion delay are over their limits.
+Flat timing in mode shift, the target check (idle power among it) and
+the top's full sign-off verdict were not finished on the final layouts. RTL freeze has not been declared. The design is not signed
 off.
 
 ## Using the repository
