@@ -50,3 +50,31 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The AXI4-Lite slave ignores address bits [1:0] and both protection fields,
+# and every writable register bit is in byte 0 (Cutbank-CTU interface
+# datasheet, section 7.1).
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "accesses are word-wide, so the byte address within a word is not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]",
+          "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]"]
+reason = "the register block makes no privileged or secure distinction, so the protection fields are not used"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]",
+          "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]",
+          "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+          "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+          "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+          "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "every writable register bit is in byte 0, so write data above bit 1 and the strobes of bytes 1 to 3 change nothing"
