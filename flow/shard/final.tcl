@@ -19,8 +19,24 @@ foreach flavor {R L SL} {
 }
 filler_placement $fillers
 global_connect
+
+# The strip's routing blockage has served the router, and the abstract and
+# the streamed layout should hold none of it.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
 check_placement -verbose
 check_supplies
+
+# --------------------------------------------------------------------------
+# Checkpoints
+# --------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's min-area and notch
+# patches from the database.
+write_db      $build/final.odb
+write_def     $build/final.def
+write_verilog -remove_cells $fillers $build/final.v
 
 # --------------------------------------------------------------------------
 # Extraction
@@ -29,14 +45,6 @@ check_supplies
 # The kit's rules hold one corner, so one SPEF serves SS and FF.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/final.spef
-
-# --------------------------------------------------------------------------
-# Checkpoints
-# --------------------------------------------------------------------------
-
-write_db      $build/final.odb
-write_def     $build/final.def
-write_verilog -remove_cells $fillers $build/final.v
 
 # --------------------------------------------------------------------------
 # Routed timing

@@ -6,7 +6,7 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/top/views.tcl
 
-read_db $top_build/route.odb
+read_db $top_build/eco.odb
 
 # --------------------------------------------------------------------------
 # Fill
@@ -22,6 +22,16 @@ check_placement -verbose
 check_supplies
 
 # --------------------------------------------------------------------------
+# Checkpoints
+# --------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's min-area and notch
+# patches from the database.
+write_db      $top_build/final.odb
+write_def     $top_build/final.def
+write_verilog -remove_cells $fillers $top_build/final.v
+
+# --------------------------------------------------------------------------
 # Extraction
 # --------------------------------------------------------------------------
 
@@ -29,14 +39,6 @@ check_supplies
 # inside the shards are in the shard's own SPEF.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $top_build/final.spef
-
-# --------------------------------------------------------------------------
-# Checkpoints
-# --------------------------------------------------------------------------
-
-write_db      $top_build/final.odb
-write_def     $top_build/final.def
-write_verilog -remove_cells $fillers $top_build/final.v
 
 # --------------------------------------------------------------------------
 # Routed timing against the shard views
