@@ -94,9 +94,10 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb flow/top/grt.tcl $(TOP_TCL) constrain
 # Detailed route, fill, extraction and GDS
 # --------------------------------------------------------------------------
 
-.PHONY: top-route top-final top-gds
+.PHONY: top-route top-eco top-final top-gds
 
 top-route: $(TOP_BUILD)/route.odb
+top-eco:   $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds:   $(TOP_BUILD)/final.gds
 
@@ -105,7 +106,14 @@ TOP_ROUTER := openroad -exit -no_init -threads 8
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb flow/top/route.tcl $(TOP_TCL)
 	$(TOP_ROUTER) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/top/final.tcl $(TOP_TCL) $(TOP_SDC)
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb flow/extract.tcl flow/common.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(TOP_OPENROAD) flow/extract.tcl > $(TOP_BUILD)/route_spef.log 2>&1
+
+# Slew, setup and hold repaired on the extracted wires, and port buffers
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/top/eco.tcl $(TOP_TCL) constraints/ctu_top_func.sdc $(SHARD_LIB) $(SHARD_LIB_FF)
+	$(TOP_ROUTER) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/top/final.tcl $(TOP_TCL) $(TOP_SDC)
 	$(TOP_OPENROAD) flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1
 
 # The register files are abstracts with no layout of their own.

@@ -1,0 +1,221 @@
+# ==========================================================================
+# eco.tcl  Top post-route repair on extracted wires
+# ==========================================================================
+
+source flow/common.tcl
+source flow/checks.tcl
+source flow/top/views.tcl
+
+set start [clock seconds]
+read_db $top_build/route.odb
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Corners and constraints
+# --------------------------------------------------------------------------
+
+set shard_lib_ff $::env(SHARD_LIB_FF)
+if {![file exists $shard_lib_ff]} { error "missing macro view $shard_lib_ff" }
+set regfile_lib [lindex $top_macro_libs 1]
+
+suppress_message STA 1212
+define_corners SS FF
+foreach {corner shard_lib} [list SS $::env(SHARD_LIB) FF $shard_lib_ff] {
+    foreach lib [concat [kit_liberty $corner] [list $shard_lib $regfile_lib]] {
+        read_liberty -corner $corner $lib
+    }
+}
+set ::clock_tree_built 1
+read_sdc_strict constraints/ctu_top_func.sdc
+set_dont_use $kit_dont_use
+set_kit_rc
+
+# --------------------------------------------------------------------------
+# Parasitics of the routed wires
+# --------------------------------------------------------------------------
+
+# The wires are extracted in a session of their own, since extraction
+# drops the router's patches from the database. Each corner reads the SPEF
+# on its own, as one read leaves the fast corner's hold some picoseconds off.
+foreach corner {SS FF} {
+    read_spef -corner $corner $top_build/route.spef
+}
+
+proc eco_summary {label} {
+    set line $label
+    foreach {corner side} {SS max FF min} {
+        set scene [sta::find_scene $corner]
+        append line [format "  %s %s %7.1f ps (tns %8.1f)" $corner $side \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+    append line "  slew violations [sta::max_slew_violation_count]"
+    puts $line
+    return $line
+}
+set summary [list [eco_summary "routed:"]]
+
+# --------------------------------------------------------------------------
+# State before the edits
+# --------------------------------------------------------------------------
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+set before_inst [dict create]
+foreach inst [$block getInsts] {
+    dict set before_inst [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set before_net [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_net [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# A port that switches meets a buffer or an inverter and nothing else, so
+# its delay does not hang on the load outside. Placement added none, and
+# repair left logic on 31 ports. The clock port feeds the tree, and
+# test_mode and scan_en are constant in every mode.
+set port_buffer BUFx2_ASAP7_75t_R
+set port_master [[ord::get_db] findMaster $port_buffer]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {$net eq "NULL" || $name in {clk test_mode scan_en} || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] == 0} continue
+    set buffered 1
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+    }
+    if {$buffered} continue
+
+    # The port moves to a new net, and the buffer joins it to the old one.
+    incr port_buffers
+    set bare   [string map {"\\" "" "[" "_" "]" ""} $name]
+    set buffer [odb::dbInst_create $block $port_master "port_buffer_$bare"]
+    set outer  [odb::dbNet_create $block "port_net_$bare"]
+    $bterm disconnect
+    $bterm connect $outer
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $outer
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+}
+puts "port buffers: $port_buffers"
+
+# --------------------------------------------------------------------------
+# Slew, setup and hold repair
+# --------------------------------------------------------------------------
+
+# The port buffers stay, so setup repair removes no buffer.
+repair_design
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+lappend summary [eco_summary "setup repaired:"]
+
+# As at the clock tree, hold repair may use the two smallest delay cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+set_dont_use $kit_dont_use
+lappend summary [eco_summary "hold repaired:"]
+
+# --------------------------------------------------------------------------
+# Legalisation of new and resized cells
+# --------------------------------------------------------------------------
+
+# Cells that kept their master and place are locked, so that only new and
+# resized cells move.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_inst $name]} continue
+    lassign [dict get $before_inst $name] location master status
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Wires of changed nets
+# --------------------------------------------------------------------------
+
+# A net whose pins changed, or whose cells moved or were resized, loses its
+# wires and is routed again.
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_inst $name]} {
+        dict set changed_insts $name 1
+        continue
+    }
+    lassign [dict get $before_inst $name] location master status
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+        dict set changed_insts $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name  [$net getName]
+    set dirty [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]}]
+    if {!$dirty} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} { set dirty 1; break }
+        }
+    }
+    if {$dirty && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "changed cells: [dict size $changed_insts], nets rerouted: $rerouted"
+
+global_route -end_incremental -congestion_report_file $top_build/eco_congestion.rpt
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+detailed_route -output_drc $top_build/eco_drc.rpt \
+    -droute_end_iter 64 -or_seed 1 -verbose 1
+puts "route violations: [drt::detailed_route_num_drvs]"
+
+check_antennas -report_file $top_build/eco_antennas.rpt
+if {![design_is_routed]} { error "nets are left unrouted" }
+
+# --------------------------------------------------------------------------
+# Report and checkpoint
+# --------------------------------------------------------------------------
+
+set file [open $top_build/eco.rpt w]
+puts $file "port buffers $port_buffers"
+puts $file "changed cells [dict size $changed_insts]"
+puts $file "nets rerouted $rerouted"
+foreach line $summary { puts $file $line }
+close $file
+
+write_db $top_build/eco.odb
+puts "eco stage: [expr {[clock seconds] - $start}] s"
