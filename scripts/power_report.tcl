@@ -52,11 +52,34 @@ read_spef $::env(POWER_TOP_SPEF)
 foreach shard $shards {
     read_spef -path $shard $::env(POWER_SHARD_SPEF)
 }
-set parasitics [sta::redirect_string_begin; report_parasitic_annotation; sta::redirect_string_end]
-puts -nonewline $parasitics
-if {![regexp {Found (\d+) unannotated drivers} $parasitics match unannotated_drivers]} {
+
+# A driver counts as unannotated only where its net has a load, since the
+# extractor writes no net that has a driver alone (unread inputs, and
+# outputs of cells that drive nothing).
+set parasitics [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $parasitics match all_unannotated]} {
     error "no parasitic annotation count"
 }
+set unannotated_drivers 0
+foreach line [split $parasitics \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} continue
+    set loads 0
+    foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            if {[[$edges next] role] eq "wire"} { incr loads }
+        }
+        $edges finish
+    }
+    if {$loads} {
+        incr unannotated_drivers
+        puts "unannotated driver with loads: $name"
+    }
+}
+puts "unannotated drivers: $all_unannotated, with loads: $unannotated_drivers"
 
 # --------------------------------------------------------------------------
 # Activity
