@@ -59,23 +59,9 @@ set summary [list [eco_summary "routed:"]]
 # State before the edits
 # --------------------------------------------------------------------------
 
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    return [lsort $pins]
-}
-
 set before_inst [dict create]
 foreach inst [$block getInsts] {
     dict set before_inst [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
-set before_net [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before_net [$net getName] [net_pins $net]
 }
 
 global_route -start_incremental
@@ -158,49 +144,32 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # --------------------------------------------------------------------------
-# Wires of changed nets
+# Routing again
 # --------------------------------------------------------------------------
 
-# A net whose pins changed, or whose cells moved or were resized, loses its
-# wires and is routed again.
-set changed_insts [dict create]
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_inst $name]} {
-        dict set changed_insts $name 1
+        incr changed
         continue
     }
     lassign [dict get $before_inst $name] location master status
-    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-        dict set changed_insts $name 1
-    }
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} { incr changed }
 }
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name  [$net getName]
-    set dirty [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]}]
-    if {!$dirty} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_insts [[$iterm getInst] getName]]} { set dirty 1; break }
-        }
-    }
-    if {$dirty && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "changed cells: [dict size $changed_insts], nets rerouted: $rerouted"
-
+puts "changed cells: $changed"
 global_route -end_incremental -congestion_report_file $top_build/eco_congestion.rpt
 
-# --------------------------------------------------------------------------
-# Detailed route
-# --------------------------------------------------------------------------
+# Routing only the changed nets again stopped on a pin of an unchanged
+# cell beside a new one (DRT-1231), and with the nets of such neighbours
+# added its first pass over the die took 25 minutes. Every signal wire is
+# therefore routed again from the guides, which keep the routed topology.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 
 set_routing_layers -signal M2-M7 -clock M2-M7
-detailed_route -output_drc $top_build/eco_drc.rpt \
-    -droute_end_iter 64 -or_seed 1 -verbose 1
+detailed_route -output_drc $top_build/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 puts "route violations: [drt::detailed_route_num_drvs]"
 
 check_antennas -report_file $top_build/eco_antennas.rpt
@@ -212,8 +181,7 @@ if {![design_is_routed]} { error "nets are left unrouted" }
 
 set file [open $top_build/eco.rpt w]
 puts $file "port buffers $port_buffers"
-puts $file "changed cells [dict size $changed_insts]"
-puts $file "nets rerouted $rerouted"
+puts $file "changed cells $changed"
 foreach line $summary { puts $file $line }
 close $file
 
