@@ -39,43 +39,28 @@ set_global_routing_layer_adjustment M2-M6 0.10
 
 # The strip between the south edge and 0.44 um holds the pins, and the top
 # routes there to reach them, under the abstract's obstructions. The shard's
-# own wires are kept out of it on every layer, except for a lane over each
-# pin on its own layer (M3 or M5, both north-south): the pin's width and
-# one spacing each side. A pin is then reached from above along its lane.
+# own wires are kept out of it by a blockage on M1, M2, M4 and M6. All pins
+# are on M3 or M5, which run north-south and stay open, so a wire on them
+# in the strip can only run from a pin up into the core. Lanes cut in a
+# blockage over the pins too gave the router spacing and end-of-line
+# misses at their corners that it did not resolve.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
+set die   [$block getDieArea]
 set strip_top [ord::microns_to_dbu 0.44]
-set lane_space [dict create M3 [ord::microns_to_dbu 0.018] M5 [ord::microns_to_dbu 0.024]]
-set lanes [dict create]
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            set layer [[$box getTechLayer] getName]
-            if {[$box yMin] > 0} { error "pin [$bterm getName] off the south edge" }
-            if {![dict exists $lane_space $layer]} { error "pin [$bterm getName] on $layer, which has no lane" }
-            set space [dict get $lane_space $layer]
-            dict lappend lanes $layer [list [expr {[$box xMin] - $space}] [expr {[$box xMax] + $space}]]
+            if {[$box yMin] > [$die yMin] || [[$box getTechLayer] getName] ni {M3 M5}} {
+                error "pin [$bterm getName] is not on the south edge on M3 or M5"
+            }
         }
     }
 }
-set die [$block getDieArea]
-set strip_blocks 0
-foreach layer {M1 M2 M3 M4 M5 M6} {
-    set tech_layer [$tech findLayer $layer]
-    set x [$die xMin]
-    set free {}
-    if {[dict exists $lanes $layer]} { set free [lsort -integer -index 0 [dict get $lanes $layer]] }
-    foreach lane [concat $free [list [list [$die xMax] [$die xMax]]]] {
-        lassign $lane lane_low lane_high
-        if {$lane_low > $x} {
-            odb::dbObstruction_create $block $tech_layer $x [$die yMin] $lane_low $strip_top
-            incr strip_blocks
-        }
-        if {$lane_high > $x} { set x $lane_high }
-    }
+foreach layer {M1 M2 M4 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] $strip_top
 }
-puts "strip obstructions: $strip_blocks"
 
 # The router drops a clock net's double spacing where it meets congestion
 # and then starts all its rounds again, once for each such net, so the

@@ -29,9 +29,9 @@ write_timing_model -library_name ctu_shard_$corner -cell_name ctu_shard $build/v
 # lowest shape, and the shard's routing blockage reaches the die edge, so
 # the obstructions also covered the pins on the south edge and the top's
 # router found no access to them (DRT-0073). The shard keeps its own wires
-# out of the strip below 0.44 um, where only the pins and their lanes are,
-# so the obstructions start there and the top reaches the pins by vias in
-# the strip.
+# out of the strip below 0.44 um, but for those that leave a pin upwards on
+# its own layer, so the obstructions start there and the top reaches the
+# pins by vias in the strip.
 if {$corner eq "SS"} {
     set lef $build/views/ctu_shard.lef
     write_abstract_lef -bloat_occupied_layers $lef
