@@ -126,3 +126,12 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb scripts/stream_gds.py build/ctu_s
 	    $(foreach vt,R L SL,--gds $(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	    --gds build/ctu_shard/final.gds \
 	    --allow-empty 'fake.*' --out $@ > $(TOP_BUILD)/gds.log 2>&1
+
+# --------------------------------------------------------------------------
+# Bump feed points for the top's IR-drop sign-off (generated, committed)
+# --------------------------------------------------------------------------
+
+.PHONY: top-bump-sources
+
+top-bump-sources: $(TOP_BUILD)/final.odb
+	python3 scripts/bump_sources.py $(TOP_BUILD)/final.def signoff/ctu_top_power.toml

@@ -2,7 +2,7 @@
 # ctu_top.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include  = ["signoff/ctu_top.limits.toml", "signoff/coverage.toml"]
+include  = ["signoff/ctu_top.limits.toml", "signoff/coverage.toml", "signoff/ctu_top_power.toml"]
 design   = "designs/ctu_top.json"
 patience = 3
 
