@@ -168,29 +168,16 @@ module ctu_write_buffer #(
   // reached every block around this one, so the checks start only after the
   // reset has been seen for 14 edges in a row. The minimum reset of 16
   // cycles always arms them. A start with every flop at 1 looks like such a
-  // history, so in simulation it counts only once check_start has shifted
-  // in 14 zeros. Synthesis removes every check, and check_start is left out
-  // of its reading so that the netlist stays the one already laid out.
-  logic [13:0] check_reset_history;
+  // history, so the history starts empty in simulation.
+  logic [13:0] check_reset_history = '0;
   logic [15:0] check_armed;
-`ifndef SYNTHESIS
-  logic [13:0] check_start;
-
-  always_ff @(posedge clk) begin
-    check_start <= {check_start[12:0], 1'b0};
-  end
-`endif
 
   always_ff @(posedge clk) begin
     check_reset_history <= {check_reset_history[12:0], !reset_n};
   end
 
   always_ff @(posedge clk) begin
-`ifdef SYNTHESIS
     if (&check_reset_history) begin
-`else
-    if (&check_reset_history && check_start == 14'd0) begin
-`endif
       check_armed <= 16'hA5C3;
     end else if (!reset_n) begin
       check_armed <= 16'h0000;
