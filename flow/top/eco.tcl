@@ -89,10 +89,14 @@ foreach bterm [$block getBTerms] {
     if {$buffered} continue
 
     # The port moves to a new net, and the buffer joins it to the old one.
+    # The new net takes the old one's name, which the netlist writer gives
+    # to the port.
     incr port_buffers
     set bare   [string map {"\\" "" "[" "_" "]" ""} $name]
     set buffer [odb::dbInst_create $block $port_master "port_buffer_$bare"]
-    set outer  [odb::dbNet_create $block "port_net_$bare"]
+    set port_net_name [$net getName]
+    $net rename "port_net_$bare"
+    set outer  [odb::dbNet_create $block $port_net_name]
     $bterm disconnect
     $bterm connect $outer
     if {[$bterm getIoType] eq "INPUT"} {
@@ -174,6 +178,27 @@ puts "route violations: [drt::detailed_route_num_drvs]"
 
 check_antennas -report_file $top_build/eco_antennas.rpt
 if {![design_is_routed]} { error "nets are left unrouted" }
+
+# --------------------------------------------------------------------------
+# Port net names
+# --------------------------------------------------------------------------
+
+# The netlist writer names a port's net after the port, so the net on each
+# port must carry the port's name, or the written netlist joins the port to
+# the wrong side of its buffer.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set net  [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] eq $port} continue
+    set net_name [$net getName]
+    set other [$block findNet $port]
+    if {$other ne "NULL"} { $other rename "port_rename_$renamed" }
+    $net rename $port
+    if {$other ne "NULL"} { $other rename $net_name }
+    incr renamed
+}
+puts "port nets renamed: $renamed"
 
 # --------------------------------------------------------------------------
 # Report and checkpoint
