@@ -11,10 +11,29 @@ ctu_shard,core_area_um2,19405.7
 ctu_shard,die_area_um2,19719
 ctu_shard,excepted_endpoints,0
 ctu_shard,exceptions,4
-ctu_shard,hold_slack_ns,-0.08537
+ctu_shard,hold_slack_ns,-0.079125
 ctu_shard,period_ns,0.833
-ctu_shard,power_mw,58.8377
-ctu_shard,setup_slack_ns,-0.216299
+ctu_shard,power_mw,58.8398
+ctu_shard,setup_slack_ns,-0.182003
 ctu_shard,synth_cells,20239
 ctu_shard,timed_endpoints,27060
-ctu_shard,wire_length_um,374913
+ctu_shard,wire_length_um,375256
+ctu_top,bench_idle_end_ns,2775
+ctu_top,bench_idle_start_ns,276
+ctu_top,bench_lane_throughput_pct,100
+ctu_top,bench_latency_cycles,16
+ctu_top,bench_shard_throughput_pct,100
+ctu_top,bench_workload_end_ns,3851
+ctu_top,bench_workload_start_ns,519
+ctu_top,cell_area_um2,9149.72
+ctu_top,core_area_um2,99812.5
+ctu_top,die_area_um2,101801
+ctu_top,excepted_endpoints,0
+ctu_top,exceptions,4
+ctu_top,hold_slack_ns,-0.017241
+ctu_top,period_ns,0.833
+ctu_top,power_mw,278.782
+ctu_top,setup_slack_ns,-0.231538
+ctu_top,synth_cells,34711
+ctu_top,timed_endpoints,68498
+ctu_top,wire_length_um,604289

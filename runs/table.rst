@@ -34,6 +34,8 @@ final in run 10), macros excluded.
    09    ctu_shard  0b52391     global rte   -82.9      -8,801.1   -72.2 FF  637    n/m    4,757
    10    ctu_shard  cc67124     GDS          -216.3     -42,198.6  -85.4 SS  0      10,586 4,678
    11    ctu_top    cc67124     GDS          -111.4     -9,902.0   -27.9 FF  0      n/m    9,164
+   12    ctu_shard  948cfef     GDS          -182.0     -33,170    -79.1 SS  735    4      4,678
+   12    ctu_top    948cfef     GDS          -231.5     -2,829     -17.2 FF  0      14     9,150
    ====  =========  ==========  ===========  =========  =========  ========  =====  =====  ==========
 
 The column "RTL at" names the commit that holds the RTL of the run. The
