@@ -12,63 +12,70 @@ AXI4-Lite. The block is built in ASAP7 at 1.2 GHz (833 ps).
 
 ![Routed top level: four shard partitions in a row, the strip with lanes, crossbars and reorder-buffer register files below](doc/images/ctu_top_final.png)
 
-The picture is the routed top of run 11 (macros grey, standard cells blue).
+The picture is the routed top of run 12 (macros grey, standard cells blue).
 
 ## Targets and results
 
-Figures come from the layouts built at commit cc67124 (runs/table.rst, runs
-09 to 11): the shard's sign-off run, the top's own extracted timing, and
-the project's flat timing, clock report and scan runs on both final
-netlists. Timing is extracted, with 5% OCV, at the corner named. The top's
-sign-off run was started on that layout and had not ended when these
-figures were written.
+Figures come from run 12 (runs/12_first_full_pass.rst): the sign-off run
+of each level on its layout and the project's own checks on both final
+netlists, built from the flow and RTL of commit 854e67d. Timing is
+extracted, with 5% OCV, at the corner named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, shard, setup | 833 ps | WNS -216.3 ps SS, -41.1 ps TT | run 10, `signoff` slack |
-| Hold, shard | 0 | -85.4 ps SS, -78.5 ps FF (port paths) | run 10, `signoff` slack |
-| Core clock, top, setup | 833 ps | WNS -111.4 ps SS (500 endpoints) | run 11, `signoff` slack |
-| Flat timing, both levels | 0 | setup -216.3 ps SS, +53.2 ps FF; hold -86.1 ps SS, -34.4 ps FF | `make flat-timing`, func |
+| Core clock, shard, setup | 833 ps | WNS -182.0 ps SS, -9.1 ps TT, +84.7 ps FF | `signoff` slack |
+| Core clock, top, setup | 833 ps | WNS -231.5 ps SS (78 endpoints) | `signoff` slack |
+| Hold, shard | 0 | -79.1 ps SS, -72.5 ps FF (port paths) | `signoff` slack |
+| Hold, top | 0 | -15.0 ps SS, -17.2 ps FF (net lane inputs) | `signoff` slack |
+| Flat timing, both levels | 0 | setup -187.4 ps SS, +84.7 ps FF; hold -52.2 ps SS, -28.2 ps FF | `make flat-timing` |
 | Request to result, no contention | at most 18 cycles | 16 cycles | bench run latency |
 | Lane throughput, uniform flows | at least 98% | 100% | bench run workload |
 | Both lanes on one shard | at least 98% | 100% | bench run one_shard |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff` mutants |
 | Mutants caught, shard | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff` mutants |
 | Coverage, lines and branches | 90% | top 100% and 99.5%, shard 100% and 98.7% | `signoff` coverage |
-| Shard utilization (plan's count) | 52% | 50.8% placed | run 09, floorplan check |
-| Shard outline | | 107.24 x 183.87 um | run 10 |
-| Channels between partitions | at most 12 um | 6.37 um | top floorplan |
-| Skew, every flop and SRAM pin of both levels | 100 ps | 197.4 ps SS, 112.9 ps FF | `make clock-report` |
-| Insertion delay | 600 ps core, 714 ps divided | 641.5 ps core, 615.6 ps axi_clk (SS) | `make clock-report` |
-| Hold buffers, shard | under 10% of cell area | 8.8% after the tree | run 09 |
-| SLVT share, shard | at most 28% | 4.1% placed | run 09 |
-| Static IR drop, shard | 1.0% of the 3% | 0.89% | run 10, `signoff` ir |
-| Idle power | at most 15% of full load | not measured on the final layout | |
-| Scan shift through every chain | 20 chains at the top | 20 of 20 good | `make scan-sim-top` |
-| Sign-off | SIGNOFF PASS at both levels | shard FAIL (21 pass, 6 fail), top not finished | run 10 |
+| Shard utilization (plan's count) | 52% planned, 65% at most | 58.2% on the routed shard (4,757 of 8,170 um2) | `make check-targets` |
+| Shard outline | | 107.24 x 183.87 um | run 12 |
+| Channels between partitions | at most 12 um | 6.37 um | `make check-targets` |
+| Skew, every flop and SRAM pin of both levels | 100 ps | 180.4 ps SS, 117.4 ps FF | `make clock-report` |
+| Insertion delay | 600 ps core, 714 ps divided | 643.2 ps core, 616.1 ps axi_clk (SS) | `make clock-report` |
+| Hold buffers | under 10% of cell area | shard 8.92%, top 2.66% | `make check-targets` |
+| SLVT share | at most 28% | shard 6.92%, top 1.74% of cells | `make check-targets` |
+| Static IR drop | 1.0% shard, 2.0% top | shard 0.89%; top VDD 4.23%, VSS 7.43% at bump sites | `signoff` ir |
+| Idle power | at most 15% of full load | 14.88% (10.46 of 70.33 mW, standard cells at SS) | `make check-targets` |
+| Scan shift through every chain | 4 a shard, 20 at the top | 4 of 4, 20 of 20 good | `make scan-sim-shard`, `scan-sim-top` |
+| Routing, DRC, LVS | no marker, no class beyond a stock block's, no short | shard 26 markers, 4 DRC, 1 short; top 0 markers, 14 DRC, 4 shorts | `signoff` routing, drc, lvs |
+| Sign-off | SIGNOFF PASS at both levels | shard FAIL (21 pass), top FAIL (21 pass) | `signoff run` |
 
 ## Status
 
+RTL freeze is declared at commit 948cfef. Later RTL changes need a reason
+from a report, a review or a failing test, given in their commit and run
+record.
+
 Closed: the interface datasheet and implementation plan (doc/), the plan
 review table, the Python reference model and its tests, the two Murphi
-models (`make model`), the RTL of both levels, the self-checking testbench,
-constraints for modes func and shift at both levels, and the flow from
-synthesis to GDS at both levels (scan, clock tree, global and detailed
-route, fill, extraction, views). The shard routes with no router
-violation. The project's own checks exist, each with a bad-input case:
-scan shift through every chain, a four-state reset run, flat timing and
-a clock report across both levels, and the targets that `signoff` does not
-measure. The shard's scan shift run passes through its four chains.
+models (`make model`), the RTL of both levels, the self-checking
+testbench, constraints for modes func and shift at both levels, and the
+flow from synthesis to GDS at both levels (scan, clock tree, global and
+detailed route, the top's post-route repair, fill, extraction, views).
+Both levels have been signed off in full with the installed command, in
+both modes at SS, TT and FF. At both levels the design, structure,
+equivalence, RTL match, bench, gate-level, coverage, mutant, crossing,
+power and grid checks pass, and the top's routing check passes. The
+project's own checks ran on the final netlists: scan shift through all 24
+chains and the four-state reset run pass.
 
-Open: every item of signoff/pending. The shard misses setup on routed
-write-data paths, hold on its port paths, skew, slew, and the routing,
-DRC and LVS checks (corner-spacing markers and three wires lost in the GDS
-merge). The top misses setup on request-crossbar paths and hold on lane
-inputs, and gate-level runs from an all-ones start stop on a shard check.
-Across both levels skew and core insertion delay are over their limits.
-Flat timing in mode shift, the target check (idle power among it) and
-the top's full sign-off verdict were not finished on the final layouts. RTL freeze has not been declared. The design is not signed
-off.
+Open: every item of signoff/pending. The shard misses setup on its
+write-data paths to the SRAM rows, hold on its port paths, port-register
+skew and slew, and has 26 routing markers, 4 DRC markers and one short
+where its pin wires cross the first row's VSS rail. The top misses setup
+and hold on net lane inputs, slew, port-register skew and clock-pin slew,
+IR drop at bump sites, and has 14 DRC markers and 4 shorts at the shards'
+edges; it was built against the shard views of before the shard's last
+reroute. Across both levels skew and core insertion delay are over their
+limits. `make signoff` has not yet been run from a clean checkout to its
+end. The design is not signed off.
 
 ## Using the repository
 
