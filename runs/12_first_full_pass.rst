@@ -144,6 +144,9 @@ reason from a report, a review or a failing test.
   (synth.v, floorplan, placement and tree databases by checksum) and was
   stopped in detailed routing, once that commit's abstract was found to
   leave the top no pin access.
+- The top's post-route stage ran before it renamed the port nets; the
+  same renaming (42 ports) was applied to its database afterwards, and
+  the final stage and GDS were made from that. No wire changed.
 - The top of this run was built against the shard views of before the
   strip reroute (build/ctu_shard_views_top); a build from a clean
   checkout makes it against the final views.
