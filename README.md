@@ -92,5 +92,6 @@ sign-off. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make function` | lock, design and bench checks of both levels |
 | `make model` | the Murphi models (outside CI) |
 | `make pictures` | the layout pictures in doc/images |
+| `make top-bump-sources` | the top's bump feed points for the IR-drop sign-off, written to signoff/ctu_top_power.toml from the routed DEF |
 
 `build/` is the only output folder and is never committed.
