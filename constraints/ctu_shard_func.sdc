@@ -60,9 +60,15 @@ if {![info exists ::shard_views]} {
 # logic. 400 ps each way covers that and 50 ps of the strip register's
 # offset from the mean clock arrival. The shard keeps 408 ps, of which its
 # placed pin-to-register paths take up to 355 ps.
+#
+# The top repairs hold on every path into the shard against the shard's
+# timing view, which carries each port register's own clock arrival, so the
+# shard adds no hold cells on its inputs. The 90 ps minimum covers the port
+# registers on late leaves (up to 42 ps after the mean) with their hold and
+# uncertainty, and flat timing checks what the top delivers.
 set inputs  [all_inputs -no_clocks]
 set outside [at_mean_arrival core_clk]
 set_input_delay  {*}$outside -max 400 $inputs
-set_input_delay  {*}$outside -min 0   $inputs
+set_input_delay  {*}$outside -min 90  $inputs
 set_output_delay {*}$outside -max 400 [all_outputs]
 set_output_delay {*}$outside -min 0   [all_outputs]

@@ -45,10 +45,11 @@ set_load 8 [all_outputs]
 # --------------------------------------------------------------------------
 
 # Scan data crosses the strip like functional data, and shift at 100 MHz
-# leaves 2 ns on each side of the pin without any effort.
+# leaves 2 ns on each side of the pin without any effort. The minimum is
+# the functional one, since the top repairs hold on these paths as well.
 set inputs  [all_inputs -no_clocks]
 set outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$outside -max 2000 $inputs
-set_input_delay  {*}$outside -min 0    $inputs
+set_input_delay  {*}$outside -min 90   $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]

@@ -9,41 +9,41 @@ cd "$(dirname "$0")/.."
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 mkdir -p build/signoff_all
 
-passed=0
-failed=0
-failures=()
-
+# Each step leaves its exit status in build/signoff_all/NAME.status, so
+# that steps can run side by side and still be counted at the end.
 step() {
     local name=$1
     shift
     local log=build/signoff_all/$name.log
     local start=$SECONDS
     echo "== $name: $*"
-    if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+    "$@" > "$log" 2>&1
+    local status=$?
+    echo "$status" > "build/signoff_all/$name.status"
+    if [ "$status" -eq 0 ]; then
+        echo "   $name pass ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        echo "   $name FAIL ($((SECONDS - start)) s), last lines of $log:"
         tail -n 15 "$log" | sed 's/^/   | /'
     fi
 }
 
+rm -f build/signoff_all/*.status
+
 # Layout of both levels
 # A level that does not build stops the run, since everything after it
-# reads its results.
+# reads its results. The shard's sign-off and scan run read only the
+# shard, so they run while the top is built.
 step shard_layout make shard-gds shard-views
 [ -f build/ctu_shard/final.gds ] || { echo "no shard GDS, stopping"; exit 1; }
-step top_layout   make top-gds
+( step shard_signoff signoff run signoff/ctu_shard.toml
+  step scan_shard    make scan-sim-shard ) &
+step top_layout make top-gds
+wait
 [ -f build/ctu_top/final.gds ] || { echo "no top GDS, stopping"; exit 1; }
 
-# Sign-off command, the shard first since the top reads its verdict
-step shard_signoff signoff run signoff/ctu_shard.toml
-step top_signoff   signoff run signoff/ctu_top.toml
-
-# Own checks of what the command does not measure
-step scan_shard    make scan-sim-shard
+# Top sign-off beside the own checks of what the command does not measure
+step top_signoff signoff run signoff/ctu_top.toml &
 step scan_top      make scan-sim-top
 step scan_faults   make scan-sim-faults
 step xcheck        make xcheck
@@ -51,10 +51,24 @@ step xcheck_faults make xcheck-faults
 step flat_timing   make flat-timing
 step clock_report  make clock-report
 step targets       make check-targets
+wait
+
+names=(shard_layout top_layout shard_signoff scan_shard top_signoff scan_top scan_faults
+       xcheck xcheck_faults flat_timing clock_report targets)
+passed=0
+failures=()
+for name in "${names[@]}"; do
+    status=$(cat "build/signoff_all/$name.status" 2>/dev/null || echo missing)
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+    else
+        failures+=("$name")
+    fi
+done
 
 echo
-if [ "$failed" -gt 0 ]; then
+if [ "${#failures[@]}" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed passed, ${#failures[@]} failed"
+[ "${#failures[@]}" -eq 0 ]

@@ -51,11 +51,13 @@ reason = "scan flops are swapped in and chains stitched after placement"
 
 # Every shard port is registered inside the shard and driven or read by a
 # register in the top strip below it, so the outside of each path is one
-# flop and about 40 um of wire. One set serves all four placements.
+# flop and about 40 um of wire. One set serves all four placements. Hold
+# on the paths into the shard is repaired at the top against the shard's
+# timing view, so inputs change at least 90 ps after the mean clock arrival.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.400]
+input_ns  = [0.090, 0.400]
 output_ns = [0.0, 0.400]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 8
@@ -63,7 +65,7 @@ load_ff   = 8
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 2.0]
+input_ns  = [0.090, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 8
