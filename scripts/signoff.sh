@@ -42,15 +42,16 @@ step top_layout make top-gds
 wait
 [ -f build/ctu_top/final.gds ] || { echo "no top GDS, stopping"; exit 1; }
 
-# Top sign-off beside the own checks of what the command does not measure
+# Top sign-off beside the own checks of what the command does not measure.
+# The target check reads the clock report.
 step top_signoff signoff run signoff/ctu_top.toml &
+( step clock_report make clock-report
+  step targets      make check-targets ) &
 step scan_top      make scan-sim-top
 step scan_faults   make scan-sim-faults
 step xcheck        make xcheck
 step xcheck_faults make xcheck-faults
 step flat_timing   make flat-timing
-step clock_report  make clock-report
-step targets       make check-targets
 wait
 
 names=(shard_layout top_layout shard_signoff scan_shard top_signoff scan_top scan_faults

@@ -389,6 +389,8 @@ proc branch_means {branches} {
 # branch could pass the latest one by half a buffer, and the next pass
 # then trimmed every other branch to it, so the latest crept up by about
 # 10 ps a pass. Each pass learns the buffer's delay from the one before.
+# Against the routed shard's views the passes added 652, 107, 78, 60 and 5
+# buffers, so up to eight passes are allowed.
 set buffer_delay 20.0
 set report       {}
 set counts       {}
@@ -424,7 +426,7 @@ for {set pass 0} {1} {incr pass} {
         $pass [llength $known] [tcl::mathfunc::min {*}$known] $target $buffer_delay $added]
     puts [lindex $report end]
     if {$added == 0} break
-    if {$pass == 4} { error "branches not trimmed in 4 passes" }
+    if {$pass == 7} { error "branches not trimmed in 8 passes" }
     set previous $means
     estimate_parasitics -placement
 }
