@@ -11,7 +11,7 @@ ctu_shard,core_area_um2,19405.7
 ctu_shard,die_area_um2,19719
 ctu_shard,excepted_endpoints,0
 ctu_shard,exceptions,4
-ctu_shard,hold_slack_ns,-0.079125
+ctu_shard,hold_slack_ns,-0.047885
 ctu_shard,period_ns,0.833
 ctu_shard,power_mw,58.8398
 ctu_shard,setup_slack_ns,-0.182003
