@@ -13,7 +13,9 @@ ideal clocks, which the clock tree will replace, except in run 08, which
 has a built tree. Runs 09 and 10 have a built tree: run 09 gives routed
 estimates after global routing, and run 10 the sign-off command's figures
 on the extracted layout, whose DRC count is the deck's markers in its
-sampled windows. Run 08 was stopped with overflow left ("open"). Area is
+sampled windows, and so do runs 12 and 13, whose hold is the worst over SS,
+TT and FF. The overflow of run 13 is the global router's total. Run 08 was
+stopped with overflow left ("open"). Area is
 standard-cell area (after placement up to run 06, after the tree in run 09,
 final in run 10), macros excluded.
 
@@ -36,6 +38,8 @@ final in run 10), macros excluded.
    11    ctu_top    cc67124     GDS          -111.4     -9,902.0   -27.9 FF  0      n/m    9,164
    12    ctu_shard  948cfef     GDS          -182.0     -33,170    -79.1 SS  735    4      4,678
    12    ctu_top    948cfef     GDS          -231.5     -2,829     -17.2 FF  0      14     9,150
+   13    ctu_shard  948cfef     GDS          -182.0     -33,170    -47.9 SS  661    4      4,678
+   13    ctu_top    948cfef     GDS          -188.8     -2,422     -7.9 FF   19     22     9,180
    ====  =========  ==========  ===========  =========  =========  ========  =====  =====  ==========
 
 The column "RTL at" names the commit that holds the RTL of the run. The

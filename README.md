@@ -12,22 +12,23 @@ AXI4-Lite. The block is built in ASAP7 at 1.2 GHz (833 ps).
 
 ![Routed top level: four shard partitions in a row, the strip with lanes, crossbars and reorder-buffer register files below](doc/images/ctu_top_final.png)
 
-The picture is the routed top of run 12 (macros grey, standard cells blue).
+The picture is the routed top of run 13 (macros grey, standard cells blue).
 
 ## Targets and results
 
-Figures come from run 12 (runs/12_first_full_pass.rst): the sign-off run
-of each level on its layout and the project's own checks on both final
-netlists, built from the flow and RTL of commit 854e67d. Timing is
-extracted, with 5% OCV, at the corner named.
+Figures come from run 13 (runs/13_clean_checkout.rst): `make signoff` in a
+fresh clone at commit 004aced, which built both levels to GDS, ran the
+sign-off command on each and the project's own checks on both final
+netlists. The RTL is that of the freeze. Timing is extracted, with 5% OCV,
+at the corner named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, shard, setup | 833 ps | WNS -182.0 ps SS, -9.1 ps TT, +84.7 ps FF | `signoff` slack |
-| Core clock, top, setup | 833 ps | WNS -231.5 ps SS (78 endpoints) | `signoff` slack |
-| Hold, shard | 0 | -79.1 ps SS, -72.5 ps FF (port paths) | `signoff` slack |
-| Hold, top | 0 | -15.0 ps SS, -17.2 ps FF (net lane inputs) | `signoff` slack |
-| Flat timing, both levels | 0 | setup -187.4 ps SS, +84.7 ps FF; hold -52.2 ps SS, -28.2 ps FF | `make flat-timing` |
+| Core clock, top, setup | 833 ps | WNS -188.8 ps SS (59 endpoints), +6.8 ps TT, +74.3 ps FF | `signoff` slack |
+| Hold, shard | 0 | -47.9 ps SS, -28.2 ps FF (scan paths inside the shard) | `signoff` slack |
+| Hold, top | 0 | -2.1 ps SS, -7.9 ps FF (host lane inputs) | `signoff` slack |
+| Flat timing, both levels | 0 | setup -182.0 ps SS, +69.9 ps FF; hold -42.6 ps SS, -28.2 ps FF | `make flat-timing` |
 | Request to result, no contention | at most 18 cycles | 16 cycles | bench run latency |
 | Lane throughput, uniform flows | at least 98% | 100% | bench run workload |
 | Both lanes on one shard | at least 98% | 100% | bench run one_shard |
@@ -35,17 +36,17 @@ extracted, with 5% OCV, at the corner named.
 | Mutants caught, shard | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff` mutants |
 | Coverage, lines and branches | 90% | top 100% and 99.5%, shard 100% and 98.7% | `signoff` coverage |
 | Shard utilization (plan's count) | 52% planned, 65% at most | 58.2% on the routed shard (4,757 of 8,170 um2) | `make check-targets` |
-| Shard outline | | 107.24 x 183.87 um | run 12 |
+| Shard outline | | 107.24 x 183.87 um | run 13 |
 | Channels between partitions | at most 12 um | 6.37 um | `make check-targets` |
-| Skew, every flop and SRAM pin of both levels | 100 ps | 180.4 ps SS, 117.4 ps FF | `make clock-report` |
-| Insertion delay | 600 ps core, 714 ps divided | 643.2 ps core, 616.1 ps axi_clk (SS) | `make clock-report` |
-| Hold buffers | under 10% of cell area | shard 8.92%, top 2.66% | `make check-targets` |
-| SLVT share | at most 28% | shard 6.92%, top 1.74% of cells | `make check-targets` |
-| Static IR drop | 1.0% shard, 2.0% top | shard 0.89%; top VDD 4.23%, VSS 7.43% at bump sites | `signoff` ir |
-| Idle power | at most 15% of full load | 14.88% (10.46 of 70.33 mW, standard cells at SS) | `make check-targets` |
+| Skew, every flop and SRAM pin of both levels | 100 ps | 165.9 ps SS, 111.2 ps FF | `make clock-report` |
+| Insertion delay | 600 ps core, 714 ps divided | 629.9 ps core, 597.0 ps axi_clk (SS) | `make clock-report` |
+| Hold buffers | under 10% of cell area | shard 8.92%, top 2.94% | `make check-targets` |
+| SLVT share | at most 28% | shard 6.92%, top 1.81% of cells | `make check-targets` |
+| Static IR drop | 1.0% shard, 2.0% top | shard 0.89%; top VDD 4.23%, VSS 7.42% at bump sites | `signoff` ir |
+| Idle power | at most 15% of full load | 15.04% (10.61 of 70.58 mW, standard cells at SS) | `make check-targets` |
 | Scan shift through every chain | 4 a shard, 20 at the top | 4 of 4, 20 of 20 good | `make scan-sim-shard`, `scan-sim-top` |
-| Routing, DRC, LVS | no marker, no class beyond a stock block's, no short | shard 26 markers, 4 DRC, 1 short; top 0 markers, 14 DRC, 4 shorts | `signoff` routing, drc, lvs |
-| Sign-off | SIGNOFF PASS at both levels | shard FAIL (21 pass), top FAIL (21 pass) | `signoff run` |
+| Routing, DRC, LVS | no marker, no class beyond a stock block's, no short | shard 26 markers, 4 DRC, 1 short; top 0 markers, 22 DRC, 6 shorts | `signoff` routing, drc, lvs |
+| Sign-off | SIGNOFF PASS at both levels | shard OPEN (21 pass), top FAIL | `signoff run` |
 
 ## Status
 
@@ -59,23 +60,24 @@ models (`make model`), the RTL of both levels, the self-checking
 testbench, constraints for modes func and shift at both levels, and the
 flow from synthesis to GDS at both levels (scan, clock tree, global and
 detailed route, the top's post-route repair, fill, extraction, views).
-Both levels have been signed off in full with the installed command, in
-both modes at SS, TT and FF. At both levels the design, structure,
-equivalence, RTL match, bench, gate-level, coverage, mutant, crossing,
-power and grid checks pass, and the top's routing check passes. The
-project's own checks ran on the final netlists: scan shift through all 24
-chains and the four-state reset run pass.
+`make signoff` has run in a fresh clone through both layouts, both
+sign-off runs and the project's own checks (run 13). It took two
+invocations, since the first stopped at the top's clock tree, and the
+second continued from the first one's checkpoints. At both levels the
+design, structure, equivalence, RTL match, bench, gate-level, coverage,
+mutant, crossing, power and grid checks pass, and the top's routing and
+macro checks pass. Scan shift through all 24 chains and the four-state
+reset run pass.
 
 Open: every item of signoff/pending. The shard misses setup on its
-write-data paths to the SRAM rows, hold on its port paths, port-register
-skew and slew, and has 26 routing markers, 4 DRC markers and one short
-where its pin wires cross the first row's VSS rail. The top misses setup
-and hold on net lane inputs, slew, port-register skew and clock-pin slew,
-IR drop at bump sites, and has 14 DRC markers and 4 shorts at the shards'
-edges; it was built against the shard views of before the shard's last
-reroute. Across both levels skew and core insertion delay are over their
-limits. `make signoff` has not yet been run from a clean checkout to its
-end. The design is not signed off.
+write-data paths to the SRAM rows, hold on internal scan paths,
+port-register skew and slew, since it has no repair after routing, and has
+26 routing markers, 4 DRC markers and one short where its pin wires cross
+the first row's VSS rail. The top misses setup and hold on the lane
+inputs, slew, port-register skew and clock-pin slew on the lane port
+registers, IR drop at bump sites, and has 22 DRC markers and 6 shorts at
+the shards' pins. Across both levels skew, core insertion delay and idle
+power are over their limits. The design is not signed off.
 
 ## Using the repository
 
