@@ -48,7 +48,9 @@ record failures were then cleared by ``--record`` runs on the same layouts
 and the top in the clone), and the top's pending row for its shard
 abstract was removed, since the top is now built against the final views.
 In the clone at the records' commit the shard's sign-off gives SIGNOFF
-OPEN with 21 checks passed.
+OPEN with 21 checks passed. The top's ``--record`` run failed only on
+macros, whose row was then removed, and a run of its macros and levels
+groups at commit 1204c61 gave macros a pass and levels open.
 
 .. table:: Sign-off figures of run 13 (extracted, 5% OCV)
 
