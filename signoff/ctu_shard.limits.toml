@@ -29,3 +29,11 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# Outline from the partition utilization of 52%: standard-cell area over
+# the core less the SRAM footprint. With the routed shard's cell area this
+# puts the die between about 54% and 49% utilization.
+[[goal]]
+figure = "die_area_um2"
+min    = 20300
+max    = 21300

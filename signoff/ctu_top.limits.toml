@@ -105,3 +105,9 @@ min    = 98
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 18
+
+# Outline: four shard outlines at 52% utilization in a row, channels of at
+# most 12 um, and the strip below them
+[[goal]]
+figure = "die_area_um2"
+max    = 110000
