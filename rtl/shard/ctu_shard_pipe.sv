@@ -162,6 +162,7 @@ module ctu_shard_pipe #(
   logic [1:0]            read_bank;
   logic [7:0]            read_row;
   logic                  write_match;
+  logic [3:0]            write_match_bank;
   logic                  write_group_full;
   logic                  conflict;
   logic                  write_store;
@@ -225,6 +226,7 @@ module ctu_shard_pipe #(
     .next_row         (s4_request.index[9:2]),
     .write_store      (write_store),
     .write_match      (write_match),
+    .write_match_bank (write_match_bank),
     .write_group_full (write_group_full),
     .bank_idle        (bank_idle),
     .drain_valid      (drain_valid),
@@ -234,8 +236,16 @@ module ctu_shard_pipe #(
   );
 
   // SRAM ports
-  // Write data is zero in the sweep, because nothing is valid then. The hold
-  // only chooses between read and write address on the read bank.
+  // The hold only chooses between read and write address on the read bank.
+  //
+  // Write data is S5's line when S5 writes this bank and the drain line
+  // otherwise, so its select comes from flops next to each bank and never
+  // waits for the read in S1. A bank with a write claim either writes S5's
+  // line or reads, and only an idle bank drains. In the sweep nothing is
+  // valid and the drain line is zero.
+  logic [3:0] s5_write_bank;
+  logic [3:0] write_data_select;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       sram_enable[b] = sweep_write || read_claim[b] || write_claim[b] || drain_valid[b];
@@ -250,7 +260,8 @@ module ctu_shard_pipe #(
       else
         sram_address[b] = sweep_row;
 
-      sram_write_data[b] = (s5_line & {256{direct_claim[b]}}) | (drain_line[b] & {256{drain_valid[b]}});
+      write_data_select[b] = s5_write_bank[b] && !write_match_bank[b];
+      sram_write_data[b]   = write_data_select[b] ? s5_line : drain_line[b];
     end
   end
 
@@ -445,6 +456,16 @@ module ctu_shard_pipe #(
       s5_valid <= s4_valid;
   end
 
+  // Write select of each bank
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (!reset_n)
+        s5_write_bank[b] <= 1'b0;
+      else
+        s5_write_bank[b] <= s4_valid && update_write && s4_request.index[1:0] == b[1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     s5_line           <= update_line_out;
     s5_status         <= update_status;
@@ -547,6 +568,9 @@ module ctu_shard_pipe #(
       assert (!(req_valid && sweep_active));
       for (int b = 0; b < 4; b++) begin
         assert (!(drain_valid[b] && ((read_go && read_bank == b[1:0]) || (write_direct && write_bank == b[1:0]))));
+        assert (write_data_select[b] == write_claim[b]);
+        assert (!(sram_write[b] && sram_write_data[b] != ((s5_line & {256{direct_claim[b]}}) |
+                                                          (drain_line[b] & {256{drain_valid[b]}}))));
       end
     end
   end

@@ -19,6 +19,7 @@ module ctu_write_buffer #(
   input  logic [7:0]            next_row,
   input  logic                  write_store,
   output logic                  write_match,
+  output logic [3:0]            write_match_bank,
   output logic                  write_group_full,
   input  logic [3:0]            bank_idle,
   output logic [3:0]            drain_valid,
@@ -68,9 +69,11 @@ module ctu_write_buffer #(
     write_match      = 1'b0;
     write_group_full = 1'b1;
     for (int b = 0; b < 4; b++) begin
+      write_match_bank[b] = 1'b0;
       for (int s = 0; s < GROUP; s++) begin
         write_match_slot[b][s] = write_valid && next_match_slot[b][s];
         write_match            = write_match || write_match_slot[b][s];
+        write_match_bank[b]    = write_match_bank[b] || write_match_slot[b][s];
         if (write_bank == b[1:0] && !entry_valid[b][s])
           write_group_full = 1'b0;
       end
@@ -97,6 +100,10 @@ module ctu_write_buffer #(
 
   // An entry that takes a merge in this cycle stays, so its new data is not
   // lost to a drain of the old data.
+  //
+  // Row and line name the entry that drains if its bank is idle, and leave
+  // the idle flag out. The idle flag depends on the read in S1, and on the
+  // 256-bit write data it set the shard's slowest paths.
   logic drain_slot [4][GROUP];
 
   always_comb begin
@@ -108,9 +115,9 @@ module ctu_write_buffer #(
       drain_line[b]  = '0;
       for (int s = 0; s < GROUP; s++) begin
         drain_slot[b][s] = 1'b0;
-        if (bank_idle[b] && entry_valid[b][s] && !write_match_slot[b][s] && !taken) begin
-          drain_slot[b][s] = 1'b1;
-          drain_valid[b]   = 1'b1;
+        if (entry_valid[b][s] && !write_match_slot[b][s] && !taken) begin
+          drain_slot[b][s] = bank_idle[b];
+          drain_valid[b]   = bank_idle[b];
           drain_row[b]     = entry_row[b][s];
           drain_line[b]    = entry_line[b][s];
           taken            = 1'b1;
