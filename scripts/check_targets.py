@@ -13,13 +13,12 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.dont_write_bytecode = True
 
-# Utilization is planned at 52% on the placed shard, where the floorplan
-# check holds it within 2 points. The clock tree and its repair add about 7%
-# of the placed cell area, and hold buffers up to 10% of the final area, so
-# the final shard stays under 54 x 1.07 / 0.9 = 64%. Above 65% it has grown
-# past what the plan allows for, and its outline has to be derived again.
+# Utilization is 52% by the plan's count on the routed shard. The outline
+# goal on die area (20,300 to 21,300 um2) holds it between 49% and 54% for
+# the routed cell area, and that band is the bar.
 UTILIZATION_PLAN = 52.0
-UTILIZATION_MAX = 65.0
+UTILIZATION_MIN = 49.0
+UTILIZATION_MAX = 54.0
 
 CHANNEL_MAX_UM = 12.0
 HOLD_MAX_PCT = 10.0
@@ -157,7 +156,8 @@ class Table:
 def utilization_rows(table, shard):
     count = shard["utilization"]
     percent = 100.0 * count["cell_area_um2"] / count["placeable_um2"]
-    table.add("shard utilization", f"<= {UTILIZATION_MAX:.0f}%", f"{percent:.1f}%", percent <= UTILIZATION_MAX,
+    table.add("shard utilization", f"{UTILIZATION_MIN:.0f}% to {UTILIZATION_MAX:.0f}%", f"{percent:.1f}%",
+              UTILIZATION_MIN <= percent <= UTILIZATION_MAX,
               f"planned {UTILIZATION_PLAN:.0f}%, {count['cell_area_um2']:.0f} of {count['placeable_um2']:.0f} um2")
 
 
