@@ -15,6 +15,7 @@ include flow/top.mk
 include flow/sims.mk
 include flow/timing.mk
 include flow/targets.mk
+include flow/handoff.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -48,7 +49,8 @@ signoff:
 
 clean:
 	rm -rf build/ctu_shard build/ctu_top build/signoff build/signoff_all build/ci build/sims \
-	    build/flat_timing build/clock_report build/clock_report.txt build/clock_report.json build/targets
+	    build/flat_timing build/clock_report build/clock_report.txt build/clock_report.json build/targets \
+	    build/handoff
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the README (generated, committed)

@@ -6,21 +6,81 @@
 Cutbank-CTU integration notes
 ===============================
 
-Cutbank-CTU is delivered as one hard block, ``ctu_top``, of about
-458 x 226 um in ASAP7. It holds four hardened ``ctu_shard`` partitions and two
-reorder-buffer SRAMs, runs from one 1.2 GHz clock, and is reached through two
-request lanes and an AXI4-Lite slave. The ports, formats, registers and
-ordering rules are those of the Cutbank-CTU interface datasheet, and the
-floorplan and clocking are those of the Cutbank-CTU implementation plan.
+Cutbank-CTU is delivered as one hard block, ``ctu_top``, in ASAP7. It holds
+four hardened ``ctu_shard`` partitions and two reorder-buffer SRAMs, runs from
+one 1.2 GHz clock, and is reached through two request lanes and an AXI4-Lite
+slave. The ports, formats, registers and ordering rules are those of the
+Cutbank-CTU interface datasheet, and the floorplan and clocking are those of
+the Cutbank-CTU implementation plan.
 
-1. Clocks
+The block is not signed off. Section 8 lists every item that is not met.
+Figures marked "run 13" come from the last full build, ``make signoff`` in a
+clean clone at commit 004aced, and are replaced after each full build. The
+outline, pins and scan chains as measured on the build whose views were last
+committed are in ``handoff/`` (section 7).
+
+1. Outline and pins
+===================
+
+The shards stand in one row along the north edge, ``u_shard0`` in the west,
+all in R0. The strip below them holds the lanes, crossbars, reorder buffers,
+clock root and AXI slave. Every signal pin of the block is in the strip's
+height on the west and east edges or in the middle of the south edge. The
+north edge has no pins.
+
+The outlines were measured from the final databases as follows.
+
+.. table:: Outlines (run 13)
+
+   ==============  ======================  =====================================
+   Level           Outline                 Placement
+   ==============  ======================  =====================================
+   ``ctu_top``     451.548 x 225.450 um    chosen by the chip
+   ``ctu_shard``   107.244 x 183.870 um    lower-left corners at x = 1.728,
+                                           115.344, 228.960 and 342.576 um,
+                                           y = 40.230 um
+   ==============  ======================  =====================================
+
+The next build moves the shard to about 112.6 x 183.9 um, which gives 52%
+utilization by the plan's count, and the die to about 473 x 226 um. The
+header of ``handoff/ctu_top_pins.txt`` and ``handoff/ctu_shard_pins.txt``
+gives the outline, the macro places and the pin count of each edge as the
+views were last built.
+
+The pins of the top are placed as listed below.
+
+.. table:: Pin edges of ctu_top (run 13)
+
+   ======  =====  =====  ===================================  ========================
+   Edge    Layer  Count  Pins                                 Span
+   ======  =====  =====  ===================================  ========================
+   west    M4     244    ``net_`` lane                        y = 2.46 to 37.45 um
+   east    M4     244    ``host_`` lane                       y = 2.46 to 39.18 um
+   south   M5     158    ``clk``, ``rst_n``, ``axi_rst_n``,   x = 195.85 to 255.76 um
+                         ``axi_phase``, ``s_axi_``,
+                         ``scan_en``, ``test_mode``,
+                         ``scan_in``, ``scan_out``
+   ======  =====  =====  ===================================  ========================
+
+Pins are 24 nm wide, 84 nm deep and at least 144 nm apart. Each lane's
+source and sink should sit next to its edge, and the AXI master near the
+middle of the south edge. The shard has all 324 of its signal pins on its
+south edge (198 on M3 and 126 on M5), with ``clk`` at x = 53.628 um.
+
+The top routes on M1 to M7. M8 and M9 carry only power over the whole block.
+The LEF abstract obstructs every layer from M1 to M9 over the block, except
+for a window one spacing wider than each signal pin, so the chip reaches each
+pin from outside the block only.
+
+2. Clocks
 =========
 
-The block has one clock input, ``clk``, at 833 ps. The AXI4-Lite clock is
-made inside the block by a gate that passes every second ``clk`` pulse, so
-the chip supplies no second clock. Each rising edge of ``axi_clk`` is a rising
-edge of ``clk``, and the output ``axi_phase`` is high in each ``clk`` cycle
-that ends with one (Cutbank-CTU interface datasheet, section 2.1).
+The block has one clock input, ``clk``, at 833 ps, on the south edge at
+x = 198.444 um (run 13). The AXI4-Lite clock is made inside the block by a
+gate that passes every second ``clk`` pulse, so the chip supplies no second
+clock. Each rising edge of ``axi_clk`` is a rising edge of ``clk``, and the
+output ``axi_phase`` is high in each ``clk`` cycle that ends with one
+(Cutbank-CTU interface datasheet, section 2.1).
 
 An AXI master on ``clk`` uses ``axi_phase`` as the enable of the registers
 that drive and sample the ``s_axi_`` ports. A master on its own 600 MHz clock
@@ -29,121 +89,225 @@ it can check its phase against ``axi_phase`` after reset. Because the divider
 keeps its phase through a reset of either domain alone, the alignment holds
 until both resets are asserted together.
 
-The port budgets below are the external delays in the block's constraints.
-They count from the mean clock arrival at the block's registers, and the
-Liberty views already contain the block's own insertion delay.
+The latency from ``clk`` to the block's clock pins was measured flat across
+both levels, with extracted parasitics and 5% OCV, as the midpoint of early
+and late arrival.
 
-.. table:: Port budgets
+.. table:: Clock latency from the clk pin (run 13)
 
-   ===================  ===========  =============  ==============
-   Ports                Clock        Input delay    Output delay
-   ===================  ===========  =============  ==============
-   ``net_``, ``host_``  ``clk``      375 ps         335 ps
-   ``s_axi_``           ``axi_clk``  915 ps         915 ps
-   ===================  ===========  =============  ==============
+   =============================  =============  =============  ===========
+   Sinks                          SS             FF             Sinks
+   =============================  =============  =============  ===========
+   core_clk, top level            544 to 625 ps  318 to 390 ps  16,367
+   core_clk, inside the shards    464 to 630 ps  304 to 415 ps  24,628
+   core_clk, SRAM clock pins      481 to 578 ps  320 to 369 ps  36
+   axi_clk flops                  579 to 597 ps  330 to 339 ps  82
+   shard ``clk`` pins             220 to 237 ps  152 to 166 ps  4
+   =============================  =============  =============  ===========
 
-Inputs are modelled as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded
-with 5 fF.
+The Liberty models of the block already contain this latency, so the chip
+balances its tree to the ``clk`` pin only. The models give the ``s_axi_``
+ports arcs to ``clk`` through the divider gate. At the chip those ports are
+timed over two ``clk`` cycles (a multicycle of 2 for setup and 1 for hold),
+counted from the ``clk`` edge that ends a cycle with ``axi_phase`` high.
 
-2. Resets
+3. Resets
 =========
 
 The block has two active-low resets, ``rst_n`` for the core and
-``axi_rst_n`` for the AXI slave. Each must be held low for at least 16
-``clk`` cycles with ``clk`` running (Cutbank-CTU interface datasheet, section
-2.2). At power-up both are asserted together for at least that long, which
-also resets the clock divider. They can then be released in either order.
+``axi_rst_n`` for the AXI slave. Each is sampled on its own domain's clock
+through a two-flop synchronizer, and each must be held low for at least 16
+``clk`` cycles with ``clk`` running (Cutbank-CTU interface datasheet,
+section 2.2). At power-up both are asserted together for at least that long,
+which also resets the clock divider. They can then be released in either
+order.
 
 Later, either reset can be used alone. A core reset drops every request in
 flight, clears counters and configuration, and starts the line sweep, while
 the AXI slave and ``axi_clk`` keep running. An AXI reset clears only the
 slave. Masters keep their valid outputs low while the reset of their port's
-domain is asserted.
+domain is asserted. The ready outputs of a domain are low from the second
+edge of its clock that samples its reset low.
 
 After ``rst_n`` is released, every shard clears its 1,024 lines. The lanes
 hold ``req_ready`` low until every sweep has finished, at most 300 cycles
 after ``rst_n`` is first sampled high. Firmware can instead poll STATUS.READY
-at address 0x004, which answers in every state of the core. Until READY is 1, an access to a
-core register gets SLVERR, while ID and STATUS answer normally.
+at address 0x004, which answers in every state of the core. Until READY is 1,
+an access to a core register gets SLVERR, while ID and STATUS answer
+normally.
 
-3. Hand-off views
-=================
+4. Port budgets and drivers
+===========================
 
-The views are built by ``make release`` from the routed database and written
-to ``build/release/``. They are listed below.
+The port budgets are the external delays of the block's constraints. They
+count from the clock arrival at the register nearest the mean arrival of each
+clock, which the hand-off constraints name as a reference pin, so the chip
+sees them from the ``clk`` edge plus that latency. Minimum delays are 0 on
+every port.
 
-.. table:: Release views
+.. table:: Port budgets of ctu_top
 
-   ===============================  =============================================
-   File                             Contents
-   ===============================  =============================================
-   ``ctu_top.gds``                  layout of the whole block, shards merged
-   ``ctu_top.lef``                  abstract of the block for chip placement
-   ``ctu_shard.lef``                abstract of the shard partition
-   ``ctu_top_ss.lib``               timing model at SS, 0.63 V, 100 C
-   ``ctu_top_tt.lib``               timing model at TT
-   ``ctu_top_ff.lib``               timing model at FF
-   ``ctu_top.v``                    netlist of the top with the four shard
-                                    instances
-   ``ctu_shard.v``                  netlist of the shard
-   ``ctu_top.spef``                 parasitics of the top
-   ``ctu_shard.spef``               parasitics of the shard
-   ``ctu_top_func.sdc``             constraints of mode func
-   ``ctu_top_shift.sdc``            constraints of mode shift
-   ``ctu_top.pins``                 pin order of the block, by side
-   ``ctu_shard.pins``               pin order of the shard
-   ``ctu_top_clock.rpt``            insertion delay per shard port, SRAM and
-                                    gated branch, worst cross-boundary hold
-                                    path
-   ``ctu_top_scan.rpt``             scan chains with their lengths and
-                                    inversions
-   ===============================  =============================================
+   ===================================  ==========  ===========  ============
+   Ports                                Clock       Input delay  Output delay
+   ===================================  ==========  ===========  ============
+   ``net_``, ``host_``                  core_clk    375 ps       335 ps
+   ``s_axi_``                           axi_clk     915 ps       915 ps
+   ``rst_n``, ``axi_rst_n``,            core_clk    375 ps       335 ps
+   ``axi_phase``, ``scan_en``,
+   ``test_mode``, ``scan_in``,
+   ``scan_out``
+   every port, mode shift               scan_clk    2,000 ps     2,000 ps
+   ===================================  ==========  ===========  ============
 
-Timing is closed at SS and FF, and the TT model is for power estimates.
-The netlists carry the shard instances as ``u_shard0`` to ``u_shard3``
-without escaped names, so the netlist, SPEF and activity files match by name.
+Inputs are modelled as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded
+with 5 fF, in both modes. The shard's own budgets (400 ps each way, and
+inputs at least 90 ps after its mean clock arrival) are met by the strip
+registers below it and concern the chip only through the top's views.
+``handoff/ctu_top_pins.txt`` lists the clock, budget, driver and load of every
+pin.
 
-4. Pins and layers
-==================
+5. Scan and test modes
+======================
 
-The network lane is on the west edge and the host lane on the east edge, both
-on M4 and M6 within the bottom 40 um of the block. The clock, resets,
-``axi_phase``, the AXI4-Lite slave and the scan ports are in the middle of the
-south edge on M5 and M7, with ``clk`` at the centre. The north edge has no
-pins. The signal layers are M1 to M7, and the LEF abstract obstructs them
-over the whole block. Pin counts and the regions behind each edge are given
-in the Cutbank-CTU implementation plan, sections 6.1 and 6.3.
-
-The lane budgets leave the chip 375 ps to an input pin and 335 ps from an
-output pin, so each lane's source and sink should sit next to its edge. The
-AXI master should be near the middle of the south edge.
-
-5. Power
-========
-
-The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh.
-M8 and M9 carry only power over the whole block, and the chip connects to
-them at bump sites on a 50 um grid for each rail, each under a 16 um pad.
-The block's static IR budget of 3% per rail (2.0% in the top and 1.0% in a
-shard) is counted from those sites, so any drop above them belongs to the
-chip. The SRAMs draw about 3.0 mW for each of the 32 shard SRAMs and 1.5 mW
-for each of the two reorder-buffer SRAMs (estimates).
-
-6. Scan
-=======
-
-The block has 20 scan chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` for the
-top, and four more for each shard (Cutbank-CTU interface datasheet, section
-10). Shift is selected with ``test_mode`` and ``scan_en`` both high, and runs
-at up to 100 MHz on ``clk``. In shift, every clock gate passes every pulse,
-so one clock reaches every flop, including the AXI slave. In functional
+Shift is selected with ``test_mode`` and ``scan_en`` both high, and runs at
+up to 100 MHz on ``clk``. In shift, every clock gate passes every pulse, so
+one clock reaches every flop, those of the AXI slave included. In functional
 operation both inputs are held low. Only shift is a timed mode. Capture
 (``test_mode`` high, ``scan_en`` low) is not timed on its own and should use
-the shift period. The chain lengths are those of the scan report
-in the release.
+the shift period.
 
-7. Status
-=========
+The block has 20 chains. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the
+top's own, and ``scan_in[4s+7:4s+4]`` and ``scan_out[4s+7:4s+4]`` pass
+through the four chains of shard s (Cutbank-CTU interface datasheet, section
+10). The chains were traced in the final databases as follows.
 
-Sign-off has not been run. See the README for the figures measured so far and
-what is still open.
+.. table:: Scan chains (run 13)
+
+   ===========================  ===========================  ======  ==========
+   Chains                       Flops                        Lock-   Inverting
+                                                             ups
+   ===========================  ===========================  ======  ==========
+   0 to 2 (top)                 4,112 each                   none    no
+   3 (top)                      4,109                        none    yes
+   4s+4 to 4s+6 (shard s)       1,538 each                   none    no
+   4s+7 (shard s)               1,535                        none    yes
+   ===========================  ===========================  ======  ==========
+
+Every scan flop takes its scan input from the inverted output of the one
+before it, so a chain with an odd number of flops gives out the complement of
+what was shifted in. The longest chain sets a load to 4,112 shift cycles,
+41.1 us at 100 MHz. ``handoff/ctu_top_scan.txt`` and
+``handoff/ctu_shard_scan.txt`` give each chain's ports, length, inversion and
+end flops as last built.
+
+6. Power
+========
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh,
+18 for each rail, 1.6 um wide on a 25 um pitch, running from y = 1.341 to
+224.109 um. The ``VSS`` straps start at x = 6.928 um and the ``VDD`` straps
+at x = 19.428 um (run 13). M8 and M9 carry only power over the whole block.
+
+The IR-drop analysis of the block feeds each rail at bump sites on a 50 um
+grid, the ``VDD`` grid starting half a pitch from the lower-left corner and
+the ``VSS`` grid a full pitch from it. A bump lands on the strap of its rail
+nearest its grid point and feeds it at points every 2 um along the 16 um
+under its pad, which gives 9 x 4 bumps a rail on the run-13 die. The block's
+static IR budget of 3% per rail (2.0% in the top and 1.0% in a shard) is
+counted from those sites, so the chip's bumps must stand on the same grid,
+and any drop above them belongs to the chip. The analysis takes 3.0 mW for
+each of the 32 shard SRAMs and 1.5 mW for each of the two reorder-buffer
+SRAMs (estimates).
+
+7. Hand-off views
+=================
+
+``make handoff RUN=label`` collects the views of both levels from one build
+into ``build/handoff/``. ``BUILD`` names another build folder, ``HANDOFF``
+another output folder, and ``COMMIT`` the commit that made the build (the
+checkout's own by default). The views are listed below, for each level
+(``ctu_top`` and ``ctu_shard``).
+
+.. table:: Hand-off views
+
+   ===========================  ===============================================
+   File                         Contents
+   ===========================  ===============================================
+   ``LEVEL.gds``                layout, with the shard's merged into the
+                                top's
+   ``LEVEL.lef``                abstract with supply pins and obstructions
+   ``LEVEL_SS.lib``,            timing model at SS (0.63 V, 100 C),
+   ``LEVEL_TT.lib``,            TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   ``LEVEL_FF.lib``
+   ``LEVEL.v``                  gate netlist, fillers left out
+   ``LEVEL.def``                placed and routed design
+   ``LEVEL_SS.spef``,           parasitics by corner
+   ``LEVEL_TT.spef``,
+   ``LEVEL_FF.spef``
+   ``LEVEL_func.sdc``,          constraints of modes func and shift, written
+   ``LEVEL_shift.sdc``          back by the timer with their reference pins
+   ``LEVEL_pins.txt``           outline, macros, clocks, and each pin's edge,
+                                layer, place, budget, driver or load
+   ``LEVEL_scan.txt``           chains with ports, lengths, lock-ups,
+                                inversion and end flops
+   ``MANIFEST.txt``             run label, commit and build folder, then each
+                                file's size, md5 and kind
+   ===========================  ===============================================
+
+Each timing model is written in a session of its own corner, with the clock
+pin ideal. The kit's extraction rules hold one RC corner, so the three SPEF
+files of a level are one extraction. The two SRAMs are kit abstracts with no
+layout, so the GDS holds empty cells for ``fakeram_256x128`` and
+``fakeregfile_128x64``, and their Liberty views are typical only (derated by
+10% in the constraints). The netlists name the shards ``u_shard0`` to
+``u_shard3`` without escapes, so the netlist and SPEF match by name.
+
+The abstracts, timing models, pin lists and scan descriptions of both levels
+are also kept in ``handoff/``. The sign-off of each level compares them with
+the ones just built, so the layout and the committed views cannot drift
+apart. ``make handoff-update`` copies the new ones into ``handoff/`` after a
+build that changes them. The layout, netlists, routed designs and parasitics
+are never committed.
+
+8. Items not met
+================
+
+The table lists every target that run 13 missed, at SS with 5% OCV unless a
+corner is named. Two of them fall on the chip's side of the lane ports. Until
+they are closed, the lane inputs must arrive within 186 ps of the reference
+arrival instead of 375 ps, and the host lane inputs must be held for 8 ps
+after it instead of 0.
+
+.. table:: Items not met (run 13)
+
+   ==============================  ===============  ==========================================
+   Item                            Limit            Run 13
+   ==============================  ===============  ==========================================
+   setup, shard                    0                -182.0 ps (954 endpoints), -9.1 ps at TT,
+                                                    on write data to the SRAM rows
+   setup, top                      0                -188.8 ps (59 endpoints) on the lane inputs
+   hold, shard                     0                -47.9 ps, -28.2 ps at FF, on scan paths
+                                                    inside the shard
+   hold, top                       0                -2.1 ps, -7.9 ps at FF, on host lane
+                                                    inputs
+   flat timing, both levels        0                setup -182.0 ps; hold -42.6 ps,
+                                                    -28.2 ps at FF
+   cross-boundary hold             0                -1.2 ps at FF (top to ``u_shard2``)
+   core_clk skew                   100 ps           165.9 ps, 111.2 ps at FF
+   core_clk insertion              600 ps           629.9 ps
+   port-register skew              41.65 ps         shard 42.2 ps; top 47.1 ps, 49.4 ps at FF
+   clock-pin slew, top             60 ps            190.3 ps at TT on lane port registers
+   slew                            320 ps           shard 169 pins, worst 452.7 ps; top 18
+                                                    pins, worst 489.2 ps
+   static IR drop, top             2.0%             VDD 4.23%, VSS 7.42% at the bump sites
+   idle power                      15% of full      15.04% (10.61 of 70.58 mW)
+                                   load
+   routing, shard                  no marker        26 markers where pin wires meet the first
+                                                    row's VSS rail
+   DRC                             no marker        shard 4, top 22, at the shards' pins
+   LVS                             no short         shard 1, top 6, at the shards' pins
+   sign-off                        PASS             shard OPEN, top FAIL
+   ==============================  ===============  ==========================================
+
+The hand-off views of run 13 are those of this layout. Timing, drop and
+layout figures will change with the next build.

@@ -30,13 +30,17 @@ step() {
 
 rm -f build/signoff_all/*.status
 
+# The hand-off manifest names the run, by default its commit.
+run=${RUN:-$(git rev-parse --short HEAD)}
+
 # Layout of both levels
 # A level that does not build stops the run, since everything after it
 # reads its results. The shard's sign-off and scan run read only the
 # shard, so they run while the top is built.
 step shard_layout make shard-gds shard-views
 [ -f build/ctu_shard/final.gds ] || { echo "no shard GDS, stopping"; exit 1; }
-( step shard_signoff signoff run signoff/ctu_shard.toml
+( step shard_handoff make handoff-shard RUN="$run"
+  step shard_signoff signoff run signoff/ctu_shard.toml
   step scan_shard    make scan-sim-shard ) &
 step top_layout make top-gds
 wait
@@ -44,7 +48,8 @@ wait
 
 # Top sign-off beside the own checks of what the command does not measure.
 # The target check reads the clock report.
-step top_signoff signoff run signoff/ctu_top.toml &
+( step top_handoff make handoff RUN="$run"
+  step top_signoff signoff run signoff/ctu_top.toml ) &
 ( step clock_report make clock-report
   step targets      make check-targets ) &
 step scan_top      make scan-sim-top
@@ -54,7 +59,7 @@ step xcheck_faults make xcheck-faults
 step flat_timing   make flat-timing
 wait
 
-names=(shard_layout top_layout shard_signoff scan_shard top_signoff scan_top scan_faults
+names=(shard_layout top_layout shard_handoff shard_signoff scan_shard top_handoff top_signoff scan_top scan_faults
        xcheck xcheck_faults flat_timing clock_report targets)
 passed=0
 failures=()

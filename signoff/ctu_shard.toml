@@ -80,3 +80,24 @@ load_ff   = 8
 what   = "unread_input"
 names  = ["req_data[123]", "req_data[125]", "req_data[126]", "req_data[127]"]
 reason = "PSH, URG, ECE and CWR are carried with the request but change no line or result"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed views of the partition equal those that make handoff built.
+[[rebuilt]]
+committed = "handoff/ctu_shard.lef"
+built     = "build/handoff/ctu_shard.lef"
+
+[[rebuilt]]
+committed = "handoff/ctu_shard_*.lib"
+built     = "build/handoff/ctu_shard_*.lib"
+
+[[rebuilt]]
+committed = "handoff/ctu_shard_pins.txt"
+built     = "build/handoff/ctu_shard_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/ctu_shard_scan.txt"
+built     = "build/handoff/ctu_shard_scan.txt"

@@ -78,3 +78,24 @@ names  = ["s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]"
           "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
           "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "every writable register bit is in byte 0, so write data above bit 1 and the strobes of bytes 1 to 3 change nothing"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed views of the block equal those that make handoff built.
+[[rebuilt]]
+committed = "handoff/ctu_top.lef"
+built     = "build/handoff/ctu_top.lef"
+
+[[rebuilt]]
+committed = "handoff/ctu_top_*.lib"
+built     = "build/handoff/ctu_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/ctu_top_pins.txt"
+built     = "build/handoff/ctu_top_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/ctu_top_scan.txt"
+built     = "build/handoff/ctu_top_scan.txt"
