@@ -85,7 +85,7 @@ shard-check-faults:
 shard-cts: $(SHARD_BUILD)/cts.odb
 shard-grt: $(SHARD_BUILD)/grt.odb
 
-$(SHARD_BUILD)/cts.inputs: $(SHARD_BUILD)/place.odb flow/shard/cts.tcl flow/common.tcl flow/checks.tcl constraints/ctu_shard_func.sdc
+$(SHARD_BUILD)/cts.inputs: $(SHARD_BUILD)/place.odb flow/shard/cts.tcl flow/common.tcl flow/checks.tcl flow/clock_arrival.tcl flow/scan_order.tcl constraints/ctu_shard_func.sdc
 $(SHARD_BUILD)/grt.inputs: $(SHARD_BUILD)/cts.odb flow/shard/grt.tcl flow/common.tcl flow/checks.tcl constraints/ctu_shard_func.sdc
 
 # --------------------------------------------------------------------------

@@ -4,6 +4,8 @@
 
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/../checks.tcl
+source [file dirname [info script]]/../clock_arrival.tcl
+source [file dirname [info script]]/../scan_order.tcl
 
 set build $::env(SHARD_BUILD)
 set sdc   constraints/ctu_shard_func.sdc
@@ -63,10 +65,14 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
 # The builder's dummy loads name an RVT inverter that it then fails to find
 # in the database (CTS-0118), so they are left out. SLVT buffers take about
-# a quarter off the insertion delay that the top has to match.
-set clock_buffer BUFx12_ASAP7_75t_SL
+# a quarter off the insertion delay that the top has to match. On the
+# placed shard of the last run, BUFx16f with clusters of 30 sinks within
+# 40 um gave 340 ps of insertion and 61 ps between sinks, against 383 and
+# 71 ps for BUFx12 with the builder's clusters.
+set clock_buffer BUFx16f_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-    -sink_clustering_enable -balance_levels -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
+    -balance_levels -dont_use_dummy_load
 puts "tree built: [expr {[clock seconds] - $start}] s"
 
 # --------------------------------------------------------------------------
@@ -138,13 +144,202 @@ foreach pin $sram_pins {
 }
 
 # --------------------------------------------------------------------------
+# Trim of the branches
+# --------------------------------------------------------------------------
+
+# The builder moves each payload gate onto its trunk, among its own
+# buffers. Legalized only after the trim, the gates were pushed up to 40 um
+# away from the buffers stacked there, which made their 3,000 flops 50 ps
+# late. The tree is therefore legalized first, and its cells stay fixed
+# while the chains added below are legalized around them.
+detailed_placement
+set tree_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $clock_buffer || [string match ICG* $master]} { lappend tree_cells $inst }
+}
+
+# Puts a chain of buffers in front of pins that share a net, and returns
+# the input pin of the chain's first buffer. The first buffer is a clock
+# buffer where it drives several pins, the rest are small delay buffers.
+set delay_buffer BUFx2_ASAP7_75t_SL
+set chain_index  0
+
+proc delay_chain {pins count x y} {
+    global clock_buffer delay_buffer chain_index
+    set block [ord::get_db_block]
+    for {set i 0} {$i < $count} {incr i} {
+        set cell [expr {$i == 0 && [llength $pins] > 1 ? $clock_buffer : $delay_buffer}]
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+            -buffer_name clkbuf_delay_$chain_index -net_name clknet_delay_$chain_index
+        set buffer [[[$block findITerm [lindex $pins 0]] getNet] getFirstOutput]
+        set pins   [list [[$buffer getInst] getName]/A]
+        incr chain_index
+    }
+    return $pins
+}
+
+# Branches of the tree, each as {input pins, flops, driver pin}. With
+# level "gates" a branch is a payload gate with every flop behind it, and
+# the flops outside the gates form one branch that is never delayed. With
+# level "leaves" a branch is the flops on one net. SRAMs are left out: they
+# are clocked a level ahead on purpose.
+proc tree_branches {level} {
+    set block   [ord::get_db_block]
+    set root    [[$block findBTerm clk] getNet]
+    set branches {}
+    set ungated  {}
+    set pending  [list [list $root {}]]
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry net gate
+        set flops {}
+        set pins  {}
+        foreach term [$net getITerms] {
+            if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+            set inst   [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[string match SDFH* $master]} {
+                lappend flops [$inst getName]
+                lappend pins  [$inst getName]/[[$term getMTerm] getName]
+            } elseif {[string match ICG* $master]} {
+                set inner [expr {$gate eq "" ? [llength $branches] : $gate}]
+                if {$gate eq "" && $level eq "gates"} {
+                    lappend branches [list [list [$inst getName]/CLK] {} [$net getFirstOutput]]
+                }
+                lappend pending [list [[$inst findITerm GCLK] getNet] $inner]
+            } elseif {[$inst getFirstOutput] ne "NULL"} {
+                lappend pending [list [[$inst getFirstOutput] getNet] $gate]
+            }
+        }
+        if {![llength $flops]} continue
+        if {$level eq "leaves"} {
+            lappend branches [list $pins $flops [$net getFirstOutput]]
+        } elseif {$gate eq ""} {
+            lappend ungated {*}$flops
+        } else {
+            lset branches $gate 1 [concat [lindex $branches $gate 1] $flops]
+        }
+    }
+    if {$level eq "gates"} { lappend branches [list {} $ungated {}] }
+    return $branches
+}
+
+# Mean SS latency of each branch, in ps
+proc branch_means {branches} {
+    set latencies {}
+    dict for {pin scenes} [dict get [::clock_arrival::latencies] core_clk] {
+        dict set latencies [[[sta::sta_to_db_pin $pin] getInst] getName] [expr {[dict get $scenes SS] * 1e12}]
+    }
+    return [lmap branch $branches {
+        set times [lmap flop [lindex $branch 1] { dict get $latencies $flop }]
+        expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+    }]
+}
+
+# The builder gives each payload gate a tree of its own, about 20 ps
+# shallower than the ungated one, and leaves about 60 ps between leaves.
+# Each gate that is early against the ungated flops by a buffer or more
+# gets delay buffers at its input, and then each leaf net that is early
+# against the latest leaf. Trimmed to the latest gate, the gates took the
+# latest leaf 25 ps later, and the insertion delay with it.
+# Counts are rounded down, so that no branch passes the latest one, and
+# each pass learns the buffer's delay from the one before. A buffer moves a
+# leaf by about 17 ps, and after the third pass the leaves' means stood
+# within 20 ps, so a fourth pass is the last.
+set_propagated_clock [all_clocks]
+set trim_report {}
+foreach level {gates leaves} {
+    set buffer_delay 15.0
+    set counts       {}
+    set previous     {}
+    set branches     [tree_branches $level]
+    estimate_parasitics -placement
+    for {set pass 0} {1} {incr pass} {
+        set means  [branch_means $branches]
+        set target [tcl::mathfunc::max {*}$means]
+        if {$level eq "gates"} { set target [lindex $means end] }
+
+        set steps {}
+        foreach count $counts before $previous after $means {
+            if {$count > 0} { lappend steps [expr {($after - $before) / $count}] }
+        }
+        if {[llength $steps]} { set buffer_delay [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}] }
+
+        set counts {}
+        set next   {}
+        foreach branch $branches branch_mean $means {
+            lassign $branch inputs flops place
+            set count [expr {[llength $inputs] ? int(($target - $branch_mean) / $buffer_delay) : 0}]
+            if {$count > 0} {
+                lassign [$place getAvgXY] found x y
+                set inputs [delay_chain $inputs $count [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+                set place  [$block findITerm [lindex $inputs 0]]
+            }
+            lappend counts $count
+            lappend next [list $inputs $flops $place]
+        }
+        set branches $next
+        set added    [tcl::mathop::+ {*}$counts]
+        lappend trim_report [format "trim %-6s pass %d  branches %3d  means %6.1f to %6.1f ps  buffer %4.1f ps  buffers added %4d" \
+            $level $pass [llength $means] [tcl::mathfunc::min {*}$means] $target $buffer_delay $added]
+        puts [lindex $trim_report end]
+        if {$added == 0 || $pass == 3} break
+        set previous $means
+        estimate_parasitics -placement
+    }
+}
+
+# --------------------------------------------------------------------------
 # Tree repair and legalization
 # --------------------------------------------------------------------------
 
+# The SRAMs are fed a level ahead of the flops for their 50 ps hold on
+# their data pins. After the trim that put them 60 ps ahead of the flops'
+# mean, which the skew limit counts, so each SRAM's buffer gets delay
+# buffers until the SRAM is within about 30 ps ahead.
+set sram_offset 30.0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set flop_times {}
+    set sram_times {}
+    dict for {pin scenes} [dict get [::clock_arrival::latencies] core_clk] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set time [expr {[dict get $scenes SS] * 1e12}]
+        if {[[$inst getMaster] isBlock]} {
+            dict set sram_times [[[[$inst findITerm clk] getNet] getFirstOutput] getInst] $time
+        } else {
+            lappend flop_times $time
+        }
+    }
+    set target [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times] - $sram_offset}]
+    set added  0
+    dict for {buffer time} $sram_times {
+        set count [expr {int(($target - $time) / $buffer_delay + 0.5)}]
+        if {$count <= 0} continue
+        lassign [[$buffer findITerm A] getAvgXY] found x y
+        delay_chain [list [$buffer getName]/A] $count [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+        incr added $count
+    }
+    lappend trim_report [format "trim srams  pass %d  srams %3d  %6.1f to %6.1f ps  target %6.1f ps  buffers added %4d" \
+        $pass [dict size $sram_times] [tcl::mathfunc::min {*}[dict values $sram_times]] \
+        [tcl::mathfunc::max {*}[dict values $sram_times]] $target $added]
+    puts [lindex $trim_report end]
+    if {$added == 0} break
+    estimate_parasitics -placement
+}
+
+foreach inst $tree_cells { $inst setPlacementStatus FIRM }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+
+# --------------------------------------------------------------------------
+# Scan chains in clock order
+# --------------------------------------------------------------------------
+
+set scan_report [::scan_order::restitch $build/cts_scan_chains.txt 4]
 
 # --------------------------------------------------------------------------
 # Constraints on the built tree
@@ -237,6 +432,7 @@ foreach inst [$block getInsts] {
 }
 puts $file [format "hold cells added: %d, %.1f um2 (%.2f%% of standard-cell area %.1f um2)" \
     $hold_cells $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+foreach line [concat $trim_report $scan_report] { puts $file $line }
 puts $file "inside:     [corner_slack FF min]"
 puts $file "inside:     [corner_slack SS min]"
 unset_path_exceptions -hold -from [all_inputs -no_clocks]
@@ -256,7 +452,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
 report_cts -out_file $build/cts_tree.rpt
 
-puts [exec grep -E {^(insertion|hold cells|inside|with ports)} $report]
+puts [exec grep -E {^(insertion|hold cells|trim|scan chain|inside|with ports)} $report]
 puts "cts stage: [expr {[clock seconds] - $start}] s"
 
 # --------------------------------------------------------------------------

@@ -19,29 +19,35 @@ set_dont_use $kit_dont_use
 # to back. The core is a whole number of sites and rows, and the channels
 # take what the site grid adds to their nominal width.
 #
-# The placed cells (scan flops, port and repair buffers and taps included)
-# take 4,160 um2 at WB_DEPTH 12. At 52% of the core less the SRAMs
-# (8 x 1,404.5 um2) the core would be 19,001 um2, and at 182.79 um tall (the
-# band and two SRAM rows) 103.95 um wide, with two channels of 18.54 um.
-# Global routing overflowed on M3 and M5 where the two SRAM rows meet, so
-# each channel is 1.08 um wider, which brings utilization to about 51%.
-set site_width  0.054
-set row_height  0.270
-set margin      0.540
-set band        14.580
-set channel     19.620
-set sram_width  16.720
-set sram_height 84.000
+# The routed shard is expected at about 4,500 um2 of cells (scan flops,
+# tree, repair and hold buffers and taps included), with the hold buffers
+# of run 13 cut by the balanced tree. At 52% of the core less the SRAMs
+# (8 x 1,404.5 um2) the core would be 19,890 um2, but the outline goal of
+# at least 20,300 um2 of die sets the floor, so the core is 110.08 um wide
+# at 182.79 um tall (the band and two SRAM rows), with two channels of
+# 21.60 um. The die is 20,499 um2, and utilization is 51% at 4,500 um2.
+#
+# The south margin is two rows deeper than the others. It holds the pins
+# and the wires that leave them, so no row, rail or rail via stands where
+# the pins are reached.
+set site_width   0.054
+set row_height   0.270
+set margin       0.540
+set margin_south 1.080
+set band         14.580
+set channel      21.600
+set sram_width   16.720
+set sram_height  84.000
 
 set core_width  [expr {ceil((4 * $sram_width + 2 * $channel) / $site_width - 1e-6) * $site_width}]
 set core_height [expr {ceil(($band + 2 * $sram_height) / $row_height - 1e-6) * $row_height}]
 set channel     [expr {($core_width - 4 * $sram_width) / 2}]
 set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+set die_height  [expr {$core_height + $margin + $margin_south}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    -core_area [list $margin $margin_south [expr {$margin + $core_width}] [expr {$margin_south + $core_height}]]
 
 # --------------------------------------------------------------------------
 # Tracks
@@ -69,7 +75,9 @@ make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
 # also mirrored in x (lo R180, hi MX), so its read pins meet the north row's
 # at the middle of the channel, where the pair is combined, and its address
 # and clock pins face the band.
-set south_row [expr {$margin + $band}]
+# A north-row SRAM's pins fall on M4 tracks where its origin is a whole
+# number of track pitches (48 nm) from the die's edge.
+set south_row [expr {round(($margin_south + $band) / 0.048) * 0.048}]
 set placed    {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
@@ -113,10 +121,12 @@ tapcell -distance 25 -tapcell_master $kit_tap -endcap_master $kit_tap \
 # --------------------------------------------------------------------------
 
 # Every signal pin is on the south edge on a vertical layer, with the clock
-# in the middle above the root gate in the strip below.
+# in the middle above the root gate in the strip below. A pin reaches
+# 0.8 um into the die, past the routing blockage of the strip (0.44 um), so
+# the shard reaches it by a via above the blockage and the top by one below.
 set clock_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
-set_pin_length -ver_length 0.400
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.048 0.400} -force_to_die_boundary
+set_pin_length -ver_length 0.800
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.800} -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2 \
     -exclude left:* -exclude right:* -exclude top:*
 

@@ -32,10 +32,14 @@ set_kit_rc
 
 # Signals route on M2 to M6. Most of the demand is vertical, from the
 # SRAM pins down the channels to the band, and over the SRAMs only M5 is
-# open to it. The router therefore keeps back only a tenth of each layer
-# for pin access.
+# open to it. The router keeps back a tenth of M2, M4 and M6 for pin
+# access and none of M3 and M5. With a tenth kept back on those as well,
+# 1,014 gcells overflowed on M3 and M5 where the two SRAM rows meet in the
+# west column.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.10
+set_global_routing_layer_adjustment M3 0.0
+set_global_routing_layer_adjustment M5 0.0
 
 # The strip between the south edge and 0.44 um holds the pins, and the top
 # routes there to reach them, under the abstract's obstructions. The shard's
@@ -69,10 +73,9 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
-# Three rounds of rerouting leave some overflow for the detailed router.
-# Thirty rounds cleared it by detours of up to 480 um, which cost 600 ps of
-# setup on the write-data nets.
-global_route -congestion_report_file $build/grt_congestion.rpt -congestion_iterations 3 -allow_congestion -verbose
+# Detailed routing starts only from a global route without overflow, so
+# the router stops with an error where any is left.
+global_route -congestion_report_file $build/grt_congestion.rpt -congestion_iterations 50 -verbose
 puts "global route: [expr {[clock seconds] - $start}] s"
 
 # --------------------------------------------------------------------------

@@ -87,8 +87,9 @@ close $chains
 # Pins and final placement
 # --------------------------------------------------------------------------
 
-# Pins now follow the logic that they feed, the clock staying in the middle.
-set_pin_length -ver_length 0.400
+# Pins now follow the logic that they feed, the clock staying in the middle,
+# with the floorplan's length of 0.8 um.
+set_pin_length -ver_length 0.800
 place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2 \
     -exclude left:* -exclude right:* -exclude top:*
 

@@ -28,21 +28,24 @@ write_timing_model -library_name ctu_shard_$corner -cell_name ctu_shard $build/v
 # The abstract covers each occupied layer with one obstruction from the
 # lowest shape, and the shard's routing blockage reaches the die edge, so
 # the obstructions also covered the pins on the south edge and the top's
-# router found no access to them (DRT-0073). The shard keeps its own wires
-# out of the strip below 0.44 um, but for those that leave a pin upwards on
-# its own layer, so the obstructions start there and the top reaches the
-# pins by vias in the strip.
+# router found no access to them (DRT-0073). The pins run 0.8 um up on M3
+# and M5, and the shard keeps its wires on the other layers above 0.44 um.
+# The obstructions therefore start above the pins on M3 and M5 and at
+# 0.36 um on the other layers, which leaves the top's vias onto the pins
+# 80 nm clear of the shard's own wires.
 if {$corner eq "SS"} {
     set lef $build/views/ctu_shard.lef
     write_abstract_lef -bloat_occupied_layers $lef
-    set strip_top 0.44
     set file [open $lef]
     set text [read $file]
     close $file
     set in_obs 0
-    set lines {}
+    set layer  {}
+    set lines  {}
     foreach line [split $text \n] {
         if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+        if {$in_obs} { regexp {^\s*LAYER\s+(\S+)} $line -> layer }
+        set strip_top [expr {$layer in {M3 M5} ? 0.84 : 0.36}]
         if {$in_obs && [regexp {^(\s*RECT\s+\S+\s+)(\S+)(\s+\S+\s+)(\S+)(\s*;.*)$} $line -> head y1 middle y2 tail]} {
             if {$y1 < $strip_top && $y2 > $strip_top} { set line "$head$strip_top$middle$y2$tail" }
         }
