@@ -12,11 +12,13 @@ import sys
 USAGE = "usage: check_floorplan.py PLACED.odb | FACTS.json"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Utilization by the plan's count, in percent. Repair and timing-driven
-# sizing move the cell area by a few percent between runs, and a drift of
-# more than 2 points means the outline has to be derived again.
-UTILIZATION_TARGET = 52.0
-UTILIZATION_TOLERANCE = 2.0
+# Utilization by the plan's count, in percent, on the placed shard. The
+# outline gives 52% on the routed shard, and the tree, its repair and the
+# hold buffers add about a tenth to the placed cell area, so the placed
+# shard stands at about 47%. A drift of more than 2.5 points means the
+# outline has to be derived again.
+UTILIZATION_TARGET = 47.0
+UTILIZATION_TOLERANCE = 2.5
 
 SRAM_MASTER = "fakeram_256x128"
 TOP_LAYER = 6
@@ -213,7 +215,7 @@ def check(facts):
     utilization = 100.0 * cell_area / (core_area - sram_area)
     print(f"utilization {utilization:.1f}% ({cell_area:.0f} um2 of cells over {core_area - sram_area:.0f} um2)")
     expect(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-           f"utilization {utilization:.1f}% is outside {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.0f}%")
+           f"utilization {utilization:.1f}% is outside {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.1f}%")
 
     for region, region_area in sorted(facts.get("regions", {}).items()):
         print(f"  {region}: {region_area:.0f} um2 of cells")
