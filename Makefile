@@ -16,6 +16,7 @@ include flow/sims.mk
 include flow/timing.mk
 include flow/targets.mk
 include flow/handoff.mk
+include flow/report.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------------
@@ -50,7 +51,7 @@ signoff:
 clean:
 	rm -rf build/ctu_shard build/ctu_top build/signoff build/signoff_all build/ci build/sims \
 	    build/flat_timing build/clock_report build/clock_report.txt build/clock_report.json build/targets \
-	    build/handoff
+	    build/handoff build/clock_hold_report
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the README (generated, committed)

@@ -59,8 +59,11 @@ step xcheck_faults make xcheck-faults
 step flat_timing   make flat-timing
 wait
 
+# The clock, hold and power report reads both sign-off runs.
+step clock_hold_report make clock-hold-report RUN="$run"
+
 names=(shard_layout top_layout shard_handoff shard_signoff scan_shard top_handoff top_signoff scan_top scan_faults
-       xcheck xcheck_faults flat_timing clock_report targets)
+       xcheck xcheck_faults flat_timing clock_report targets clock_hold_report)
 passed=0
 failures=()
 for name in "${names[@]}"; do
