@@ -14,7 +14,7 @@ TOP_KIT         := $(FLOW_HOME)/platforms/asap7
 
 TOP_RTL  := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC  := constraints/ctu_top_func.sdc constraints/ctu_top_shift.sdc
-TOP_TCL  := flow/common.tcl flow/checks.tcl flow/top/views.tcl
+TOP_TCL  := flow/common.tcl flow/checks.tcl flow/top/views.tcl flow/clock_arrival.tcl flow/scan_order.tcl
 
 export TOP_BUILD
 export SHARD_LEF ?= $(TOP_SHARD_VIEWS)/ctu_shard.lef

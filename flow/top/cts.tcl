@@ -4,6 +4,8 @@
 
 source flow/common.tcl
 source flow/checks.tcl
+source flow/clock_arrival.tcl
+source flow/scan_order.tcl
 source flow/top/views.tcl
 
 set start [clock seconds]
@@ -549,139 +551,10 @@ puts "tree balanced: [expr {[clock seconds] - $start}] s"
 # Scan chains in clock order
 # --------------------------------------------------------------------------
 
-# Placement stitched each chain by location, so nearly every hop joined two
-# leaf nets, and their skew at FF broke hold on 11,000 scan inputs. Each
-# chain keeps its flops, its first and last flop and its ports, and the
-# flops between are regrouped by leaf net, so that most hops share a leaf
-# buffer. The chains grow from about 2 to about 6 um a hop.
-
-# Scan inputs reached from a net through buffers, and the buffers passed
-proc scan_successors {net} {
-    set found   {}
-    set passed  {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} continue
-            set inst [$term getInst]
-            if {[[$term getMTerm] getName] eq "SI"} {
-                lappend found $inst
-            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-                lappend passed  $inst
-                lappend pending [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-    return [list $found $passed]
-}
-
-# Length in um of the hops between flops and the number of hops between leaf nets
-proc chain_cost {flops} {
-    set length 0.0
-    set across 0
-    foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
-        lassign [$from getLocation] x0 y0
-        lassign [$to getLocation] x1 y1
-        set length [expr {$length + [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
-        if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} { incr across }
-    }
-    return [list $length $across]
-}
-
-set ports {}
-foreach bterm [$block getBTerms] { dict set ports [string map {"\\" ""} [$bterm getName]] $bterm }
-
-# New order of one chain: its leaf nets by their mean place along the old
-# chain, and within a net, each next flop the nearest one left
-proc clock_order {members} {
-    set groups {}
-    set index  0
-    foreach flop [lrange $members 1 end-1] {
-        lassign [$flop getLocation] x y
-        dict lappend groups [[$flop findITerm CLK] getNet] [list $flop $x $y [incr index]]
-    }
-    set ranked [lsort -real -index 0 [lmap {net entries} $groups {
-        list [mean [lmap entry $entries { lindex $entry 3 }]] $entries
-    }]]
-
-    set order [list [lindex $members 0]]
-    lassign [[lindex $members 0] getLocation] x y
-    foreach group $ranked {
-        set left [lindex $group 1]
-        while {[llength $left]} {
-            set distances [lmap entry $left { expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)} }]
-            set nearest   [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
-            lassign [lindex $left $nearest] flop x y
-            lappend order $flop
-            set left [lreplace $left $nearest $nearest]
-        }
-    }
-    return [lappend order [lindex $members end]]
-}
-
-# The top's own chains are those whose scan input reaches a top flop. The
-# other scan inputs pass to the shards.
-set chain_file [open $top_build/cts_scan_chains.txt w]
-set bypassed   {}
-set chains     0
-for {set port 0} {[dict exists $ports "scan_in\[$port\]"]} {incr port} {
-    set net     [[dict get $ports "scan_in\[$port\]"] getNet]
-    set members {}
-    while 1 {
-        lassign [scan_successors $net] next passed
-        if {![llength $next]} break
-        if {[llength $next] > 1} { error "[$net getName] feeds [llength $next] scan inputs" }
-        if {[llength $members]} { lappend bypassed {*}[lmap inst $passed { $inst getName }] }
-        lappend members [lindex $next 0]
-        set net [[[lindex $next 0] findITerm QN] getNet]
-    }
-    if {![llength $members]} continue
-    if {[llength $members] < 3} { error "chain $port has [llength $members] flops" }
-    incr chains
-
-    set order  [clock_order $members]
-    set source [[[lindex $order 0] findITerm QN] getNet]
-    puts $chain_file "$port [[lindex $order 0] getName]"
-    foreach flop [lrange $order 1 end] {
-        set pin [$flop findITerm SI]
-        $pin disconnect
-        $pin connect $source
-        set source [[$flop findITerm QN] getNet]
-        puts $chain_file "$port [$flop getName]"
-    }
-
-    lassign [chain_cost $members] length_before across_before
-    lassign [chain_cost $order]   length_after  across_after
-    lappend report [format "scan chain %d  flops %5d  hops between leaf nets %5d to %4d  length %7.0f to %7.0f um" \
-        $port [llength $order] $across_before $across_after $length_before $length_after]
-    puts [lindex $report end]
-}
-close $chain_file
-if {$chains != 4} { error "found $chains scan chains in the top, not 4" }
-
-# Buffers that only served the old hops now drive nothing and go. They are
-# removed by the resizer, because repair_design later stopped on their
-# stale pins when they were deleted behind its back (ORD-2018). With no
-# names, remove_buffers would strip every buffer of the design.
-set removed 0
-while 1 {
-    set idle {}
-    foreach name [lsort -unique $bypassed] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
-        lappend idle $name
-    }
-    if {![llength $idle]} break
-    remove_buffers {*}$idle
-    if {[llength [lmap name $idle { if {[$block findInst $name] eq "NULL"} continue; set name }]]} {
-        error "remove_buffers kept scan buffers that drive nothing"
-    }
-    incr removed [llength $idle]
-}
-puts "scan buffers removed: $removed"
+# The chains grow from about 2 to about 6 um a hop. The top's own chains
+# are those whose scan input reaches a top flop, and the other scan inputs
+# pass to the shards.
+lappend report {*}[::scan_order::restitch $top_build/cts_scan_chains.txt 4]
 
 # --------------------------------------------------------------------------
 # Constraints on the built tree

@@ -180,6 +180,109 @@ foreach inst [$block getInsts] {
 # --------------------------------------------------------------------------
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
+
+# --------------------------------------------------------------------------
+# Lane port registers beside their pins
+# --------------------------------------------------------------------------
+
+# Each request input meets one port register, which stands fixed in the
+# row of its pin at the die edge. Left to timing-driven placement, the net
+# lane's registers followed their hash logic up to 280 um in, and the wire
+# took most of the 375 ps input budget. The register is found from the
+# pin through at most two gates (the load-enable select).
+proc port_registers {bterm} {
+    set found   {}
+    set pending [list [list [$bterm getNet] 0]]
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry net depth
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                if {[[$term getMTerm] getName] eq "D"} { lappend found $inst }
+            } elseif {$depth < 2 && [$inst getFirstOutput] ne "NULL"} {
+                lappend pending [list [[$inst getFirstOutput] getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Free site intervals of each row of the strip, between fixed cells
+set rows       {}
+set row_orient {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set row_orient [$box yMin] [$row getOrient]
+}
+foreach inst [$block getInsts] {
+    if {![$inst isFixed]} continue
+    set box [$inst getBBox]
+    dict for {y free} $rows {
+        if {$y < [$box yMin] || $y >= [$box yMax]} continue
+        set cut {}
+        foreach span $free {
+            lassign $span x0 x1
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1} { lappend cut $span; continue }
+            if {[$box xMin] > $x0} { lappend cut [list $x0 [$box xMin]] }
+            if {[$box xMax] < $x1} { lappend cut [list [$box xMax] $x1] }
+        }
+        dict set rows $y $cut
+    }
+}
+
+# Takes the free run nearest the given edge in the row nearest y, or in the
+# rows next to it, and returns its lower-left corner on the site grid.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc take_site {y width side} {
+    upvar rows rows
+    global site_width
+    set order [lsort -real -index 0 [lmap row_y [dict keys $rows] { list [expr {abs($row_y - $y)}] $row_y }]]
+    foreach entry [lrange $order 0 7] {
+        set row_y [lindex $entry 1]
+        set free  [dict get $rows $row_y]
+        set spans [lsort -integer -index 0 $free]
+        if {$side eq "east"} { set spans [lreverse $spans] }
+        foreach span $spans {
+            lassign $span x0 x1
+            if {$x1 - $x0 < $width} continue
+            set x  [expr {$side eq "west" ? $x0 : $x1 - $width}]
+            set x  [expr {$x - ($x - [lindex $span 0]) % $site_width}]
+            set at [lsearch -exact $free $span]
+            set rest [expr {$side eq "west" ? [list [expr {$x + $width}] $x1] : [list $x0 $x]}]
+            dict set rows $row_y [lreplace $free $at $at $rest]
+            return [list $x $row_y]
+        }
+    }
+    error "no free site within eight rows of y $y on the $side edge"
+}
+
+# Each register takes the room of the widest scan flop, so that repair can
+# still size it up in place.
+set register_room [[[ord::get_db] findMaster SDFHx4_ASAP7_75t_R] getWidth]
+set port_registers 0
+foreach {lane side} {net west host east} {
+    foreach bterm [$block getBTerms] {
+        if {![string match "${lane}_req_*" [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+        set registers [port_registers $bterm]
+        if {![llength $registers]} { error "[$bterm getName] reaches no register" }
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        foreach inst $registers {
+            if {[$inst isFixed]} continue
+            lassign [take_site $pin_y $register_room $side] x y
+            $inst setOrient [dict get $row_orient $y]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            incr port_registers
+        }
+    }
+}
+puts "lane port registers fixed beside their pins: $port_registers"
+if {$port_registers < 2 * 177} { error "found $port_registers lane port registers, expected at least 354" }
+
 global_placement -density 0.6 -pad_left 1 -pad_right 1 -timing_driven
 
 # --------------------------------------------------------------------------
