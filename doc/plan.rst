@@ -30,9 +30,9 @@ The RTL is divided into the following units.
    ===========================  ======  ==============================================
    Unit                         Level   Contents
    ===========================  ======  ==============================================
-   ``ctu_lane_ingress`` x2      top     port register and skid, canonical order, hash,
-                                        reorder-buffer tag, credit check, launch onto
-                                        the request crossbar
+   ``ctu_lane_ingress`` x2      top     port and holding registers, canonical order,
+                                        hash, reorder-buffer tag, credit check, launch
+                                        onto the request crossbar
    ``ctu_request_xbar``         top     for each shard two per-lane queues (X1) with
                                         credits, a round-robin 2:1 arbiter and the
                                         launch register into the shard (X2)
@@ -93,7 +93,7 @@ whole allowance for extra crossbar stations.
    ====  =====  ==================  =============================================
    Edge  Stage  Place               Work
    ====  =====  ==================  =============================================
-   0     I1     lane end of strip   port register and two-entry skid
+   0     I1     lane end of strip   port register and holding register
    1     I2     lane end            canonical order and hash, in parallel
    2     I3     lane end            reorder-buffer tag, credit check for the
                                     shard, launch register onto the crossbar
@@ -270,9 +270,39 @@ east and west along the strip. Each shard's clock pin is in the middle of its
 south edge, and its root gate sits in the strip right below that pin. The
 top's own flops and its two SRAMs are balanced to the shard pin latency plus
 the shard's internal insertion delay, which is read from the shard's
-abstract. The planned split of the 600 ps is about 340 ps from the root to a
-root gate, about 20 ps through the gate to the shard pin, and about 240 ps
-inside the shard (estimates, replaced by the clock report).
+clock-tree report.
+
+Inside the shard, the tree builder gives each payload gate a tree of its
+own, which comes out about 20 ps ahead of the ungated flops, and its leaves
+spread over about 60 ps. The shard's tree stage therefore delays each early
+gate to the ungated flops, then each early leaf net to the latest leaf, in
+steps of one small buffer, and restitches the scan chains so that most
+hops stay on one leaf net. The SRAMs are fed from above the leaves, because
+each SRAM data pin needs 50 ps of hold, and are then delayed to 30 ps ahead
+of the flops' mean. The budget below is counted at SS with 5% OCV, as the
+midpoint of early and late arrival.
+
+.. table:: Clock budget at SS
+
+   ===========================================  =========  ====================
+   Segment                                      Budget     Note
+   ===========================================  =========  ====================
+   ``clk`` pin to a root gate's clock input     175 ps     trunk in the strip
+   root gate and wire to the shard clock pin    25 ps
+   difference between the four shard pins       10 ps      equal trunk lengths
+   shard clock pin to the shard's flops, mean   365 ps
+   spread of a shard's flops                    35 ps
+   shard SRAMs ahead of the shard's flop mean   30 ps      for their data hold
+   top flops, SRAMs and ``axi_clk`` flops       40 ps      around the shards'
+                                                           flop mean
+   ===========================================  =========  ====================
+
+The latest sink is then 175 + 25 + 5 + 365 + 17.5 = 587.5 ps against the 600 ps
+limit, and the widest spread is between a top flop 20 ps early and a shard
+flop 17.5 ps late, with the copies 10 ps apart and the SRAMs 30 ps early,
+about 60 ps against the 100 ps skew limit. The other 40 ps are left for
+routing, which moved the shard's sinks by up to 40 ps against their placed
+estimate in run 13. The clock report gives the measured figures.
 
 Every clock gate of the design is one of the three kinds below. Each has its
 test enable tied to ``test_mode``.
@@ -304,7 +334,9 @@ resets to 1 and takes its input one cycle early. The input is the OR of:
 Payload gates are put in by synthesis on every group of at least four flops
 that share a write enable. They cover the X1 queues, the stations, the R2
 queues and the lane stages. Their test enable is tied low at synthesis and
-moved to ``test_mode`` when scan is inserted.
+moved to ``test_mode`` when scan is inserted. The lane port data registers
+are left ungated on the balanced tree, because the 375 ps input budget leaves
+no room for an enable through a gate.
 
 Each gated branch moves insertion delay against the ungated top flops and
 SRAMs, so hold across the shard boundary is the main clock risk. Every shard
@@ -359,9 +391,9 @@ buffers hold most of its flops, and the table below counts them.
 
 A station entry holds the 64-bit result, its 7-bit tag and the lane bit, and
 an R2 entry holds the result and the tag. The lane row counts the lane stages
-I1 to I3 with the two-entry port skid, and the ROB's done bits, the R3 write
-register and the three-entry output buffer. The shard's count is mostly its
-write-back buffer (12 entries of 256 data bits, a 10-bit line index and a
+I1 to I3 with the port and holding registers, and the ROB's done bits, the R3
+write register and the three-entry output buffer. The shard's count is mostly
+its write-back buffer (12 entries of 256 data bits, a 10-bit line index and a
 valid bit, 3,204 flops) and five 256-bit line registers. The top's count is well
 above the first estimate of 13,000 flops, whose own parts (7,800 + 4,500 +
 2,600) already came to 14,900.
@@ -472,9 +504,10 @@ The power grid has the layers listed below.
                          supply pins
    shard  M6             supply pins of the partition (its M6 straps)
    top    M1             rails in the strip
-   top    M5 to M7       straps in the strip
-   top    M8, M9         mesh over the whole die, reaching the shards' M6 pins
-                         through vias on M7
+   top    M5, M6         straps in the strip
+   top    M7             straps over the strip, the channels and the shards,
+                         joined by vias to the shards' M6 pins
+   top    M8, M9         mesh over the whole die
    =====  =============  ======================================================
 
 The supply enters at bump sites on a 50 um grid for each rail, each modelled
@@ -483,6 +516,53 @@ sites per rail (estimate). Static IR drop may be 3% per rail in all. Because
 the drops of the two levels add, the budget is split as 2.0% for the top and
 1.0% inside a shard. The analysis uses 3.0 mW for each 256x128 SRAM and 1.5 mW
 for each 128x64 SRAM (estimates) and the activity of the workload run.
+Sign-off adds the 1.5 mW to the register file's Liberty power, so each
+register file draws 8.1 mW in its 8.4 x 33.6 um, and the two strip ends are
+the hot spots of the top.
+
+The top's straps above M6 are listed below (um, offsets from the core's
+lower-left corner, VSS strap first). M8 and M9 carry no signals, so their
+straps are the widest that the DRC deck allows (2 um), with the 1 um of
+space that straps of that length need. Via arrays are set to cut pitches of
+0.078 um on V6 and V7 and 0.114 um on V8, which keep the deck's cut
+spacing.
+
+.. table:: Top straps above M6
+
+   =====  =====  =====  ==========  =============================================
+   Layer  Width  Pitch  Offset      Place
+   =====  =====  =====  ==========  =============================================
+   M7     0.544  5.4    1.35        strip and channels, VDD 2.7 after VSS
+   M7     0.544  5.4    from shard  over each shard, a VSS and VDD pair 0.7 apart
+                        middle      either side of its middle
+   M8     2.0    6.0    1.0         whole core, VDD 3.0 after VSS
+   M9     2.0    6.0    1.0         whole core, VDD 3.0 after VSS, supply pins
+   =====  =====  =====  ==========  =============================================
+
+The analysis feeds each M6 pin of the shard abstract at the middle of its
+length, so the pair of M7 straps over the middle keeps that feed short.
+The M7 straps take 27% of the M7 tracks in the strip, where routing uses
+well under 1% of M7, and the same share over the shards, where the top
+routes nothing. A bump pad feeds every M9 strap of its rail that lies wholly
+under it, which is two or three straps at this pitch.
+
+The grid of run 13 (M7 at 10.8 um, M8 and M9 1.6 um wide at 25 um) read
+4.23% on VDD and 7.42% on VSS (Cutbank-CTU run table, run 13). Both rails
+had the same straps and nearly the same number of vias, so the difference
+came from the bump sites. VDD has a row of bumps at y = 25 um across the
+strip, and one at (25, 25) um beside the network lane's register file. The
+nearest VSS bumps are at y = 50 um, above the strip, and the first VSS
+column is at x = 50 um, so all of the strip's VSS current (44 mW of cells
+and register files) crossed 10 to 45 um of the sparse mesh. With the
+two bump grids swapped, the same layout read 6.21% on VDD and 4.54% on VSS.
+The M9 straps added a little, since a VSS bump landed on a strap 7.7 um from
+its centre against 4.8 um for VDD.
+
+The grid above reads 1.50% on VDD and 1.59% on VSS for the 472.5 x 226.0 um
+die, with the cells of run 13 moved onto it and 58.8 mW a shard, and 1.12%
+and 1.61% on the die of run 13 (estimates). The worst points remain the
+register files and the cells at the strip ends, where the nearest bump of
+one rail is 25 to 35 um away.
 
 8. Scan
 =======

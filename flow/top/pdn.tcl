@@ -1,5 +1,5 @@
 # ==========================================================================
-# pdn.tcl  Top power grid: strip straps and M8/M9 mesh
+# pdn.tcl  Top power grid: strip straps and M7 to M9 mesh
 # ==========================================================================
 
 source flow/common.tcl
@@ -20,36 +20,46 @@ set_voltage_domain -power VDD -ground VSS
 # Core grid
 # --------------------------------------------------------------------------
 
-# Rails and M5/M6 straps exist in the strip only, where the rows are. M7 to
-# M9 run over the whole die, and the bumps land on M9.
+# Rails and M5/M6 straps exist in the strip only, where the rows are. M7
+# runs over the strip and the channels, and the shards get their own M7
+# below. M8 and M9 carry no signals, so they are as dense as the deck
+# allows: 2 um is the widest strap, and straps that long need 1 um of
+# space. The bumps land on M9.
 define_pdn_grid -name top -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0     -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0     -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -pitch 5.4  -offset 0.3   -spacing 0.072
 add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 5.4  -offset 0.513 -spacing 0.096
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7   -spacing 4.856
-add_pdn_stripe -grid top -layer M8 -width 1.6   -pitch 25.0 -offset 6.0   -spacing 10.9
-add_pdn_stripe -grid top -layer M9 -width 1.6   -pitch 25.0 -offset 6.0   -spacing 10.9
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4  -offset 1.35  -spacing 2.156
+add_pdn_stripe -grid top -layer M8 -width 2.0   -pitch 6.0  -offset 1.0   -spacing 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0   -pitch 6.0  -offset 1.0   -spacing 1.0
 
-# The kit's default via arrays from M6 to M7 and from M8 to M9 break the
-# cut spacing of the DRC deck (45 nm on V6), so their cut pitch is set.
+# The kit's default via arrays from M6 up break the cut spacing of the DRC
+# deck (45 nm on V6 and V7, 57 nm on V8), so every cut pitch is set.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # --------------------------------------------------------------------------
 # Shards
 # --------------------------------------------------------------------------
 
-# A shard's supply pins are its M6 straps, joined by vias to the M7 straps
-# that pass over it.
-define_pdn_grid -name shard -macro -cells ctu_shard -halo {0 0 0 0}
+# A shard's supply pins are its M6 straps, which the M7 straps over it
+# join to the mesh. The IR-drop analysis feeds each pin of the abstract at
+# the middle of its length, so one VSS and one VDD strap stand either side
+# of the shard's middle, 0.156 um apart, and the rest follow at 5.4 um.
+set shard_width [ord::dbu_to_microns [[[ord::get_db] findMaster ctu_shard] getWidth]]
+set shard_m7_offset [expr {round(fmod($shard_width / 2 - 0.35, 5.4) * 1000) / 1000.0}]
 
+define_pdn_grid -name shard -macro -cells ctu_shard -halo {0 0 0 0} -grid_over_boundary
+
+add_pdn_stripe  -grid shard -layer M7 -width 0.544 -pitch 5.4 -offset $shard_m7_offset -spacing 0.156
 add_pdn_connect -grid shard -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid shard -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 # --------------------------------------------------------------------------
 # Reorder-buffer SRAMs
