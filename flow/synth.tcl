@@ -46,6 +46,11 @@ yosys rename -wire -suffix _reg t:*DFF*
 
 # Below four registers the gate costs more area than the enable muxes it
 # replaces. SE is tied low here, and the scan stage moves it to test_mode.
+# The lane port data registers get no gate, because the 375 ps input budget
+# leaves no room for an enable through one and they must sit on the balanced
+# tree at its mean arrival. clockgate takes whole modules only, so their
+# enables are turned back into muxes ahead of it.
+dffunmap -ce-only c:u_*_lane.port_data*
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # --------------------------------------------------------------------------

@@ -67,50 +67,59 @@ module ctu_lane_ingress #(
   localparam logic [11:0] HASH_CONSTANT = 12'(crc_of(CRC_INITIAL, 120'd0));
 
   // ==========================================================================
-  // I1 port register and skid
+  // I1 port and holding registers
   // ==========================================================================
 
+  // Each req_data pin drives only the port register, whose enable comes
+  // from registered state, and req_valid drives only the valid flops. This
+  // keeps the input paths short enough for their 375 ps budget. The older
+  // of two entries waits in the holding register, which I2 reads first.
   logic         ready_register;
   logic         port_open;
   logic         take;
 
-  logic         i1_valid;
-  logic [175:0] i1_data;
-  logic         skid_valid;
-  logic [175:0] skid_data;
-  logic         i1_load;
-  logic         i1_pop;
+  logic         port_valid;
+  logic [175:0] port_data;
+  logic         hold_valid;
+  logic [175:0] hold_data;
+  logic         head_valid;
+  logic [175:0] head_data;
+  logic         port_keep;
+  logic         hold_load;
+  logic         pop;
   logic         i2_load;
 
   assign port_open = core_port_enable & core_ready & lane_enable;
   assign req_ready = ready_register & port_open;
   assign take      = req_valid & req_ready;
 
-  assign i1_pop    = i1_valid & i2_load;
-  assign i1_load   = !i1_valid || i1_pop;
+  // The head reads the holding register unless only the port is valid, so
+  // that idle port data never reaches the hash logic.
+  assign head_valid = hold_valid || port_valid;
+  assign head_data  = (port_valid && !hold_valid) ? port_data : hold_data;
+  assign pop        = head_valid && i2_load;
+
+  assign port_keep  = hold_valid && port_valid && !pop;
+  assign hold_load  = port_valid && (hold_valid == pop);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      i1_valid   <= 1'b0;
-      skid_valid <= 1'b0;
+      port_valid <= 1'b0;
+      hold_valid <= 1'b0;
       accepted   <= 1'b0;
     end else begin
-      if (i1_load) begin
-        i1_valid   <= skid_valid || take;
-        skid_valid <= skid_valid && take;
-      end else begin
-        skid_valid <= skid_valid || take;
-      end
-      accepted <= take;
+      port_valid <= port_keep || take;
+      hold_valid <= hold_valid ? (!pop || port_valid) : (port_valid && !pop);
+      accepted   <= take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (i1_load && (skid_valid || take)) begin
-      i1_data <= skid_valid ? skid_data : req_data;
+    if (!port_keep) begin
+      port_data <= req_data;
     end
-    if (take && (skid_valid || !i1_load)) begin
-      skid_data <= req_data;
+    if (hold_load) begin
+      hold_data <= port_data;
     end
   end
 
@@ -128,15 +137,15 @@ module ctu_lane_ingress #(
   logic [11:0]  reverse_line;
 
   // Destination endpoint below source endpoint, each as {addr, port}
-  assign reverse = {i1_data[63:32], i1_data[95:80]} < {i1_data[31:0], i1_data[79:64]};
+  assign reverse = {head_data[63:32], head_data[95:80]} < {head_data[31:0], head_data[79:64]};
 
-  assign reverse_key = {i1_data[119:96], i1_data[79:64], i1_data[95:80], i1_data[31:0], i1_data[63:32]};
+  assign reverse_key = {head_data[119:96], head_data[79:64], head_data[95:80], head_data[31:0], head_data[63:32]};
 
   // Zone and proto lie in both orders at the same bits, so their term is shared
   always_comb begin
     for (int i = 0; i < 12; i++) begin
-      common_line[i]  = ^(i1_data[119:96] & HASH_MASK[i][119:96]) ^ HASH_CONSTANT[i];
-      forward_line[i] = ^(i1_data[95:0] & HASH_MASK[i][95:0]) ^ common_line[i];
+      common_line[i]  = ^(head_data[119:96] & HASH_MASK[i][119:96]) ^ HASH_CONSTANT[i];
+      forward_line[i] = ^(head_data[95:0] & HASH_MASK[i][95:0]) ^ common_line[i];
       reverse_line[i] = ^(reverse_key[95:0] & HASH_MASK[i][95:0]) ^ common_line[i];
     end
   end
@@ -156,14 +165,14 @@ module ctu_lane_ingress #(
     if (core_reset) begin
       i2_valid <= 1'b0;
     end else if (i2_load) begin
-      i2_valid <= i1_valid;
+      i2_valid <= head_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (i2_load && i1_valid) begin
-      i2_key        <= reverse ? reverse_key : i1_data[119:0];
-      i2_fields     <= i1_data[175:120];
+    if (i2_load && head_valid) begin
+      i2_key        <= reverse ? reverse_key : head_data[119:0];
+      i2_fields     <= head_data[175:120];
       i2_direction  <= reverse;
       i2_line_index <= reverse ? reverse_line[11:2] : forward_line[11:2];
       i2_target     <= reverse ? 4'b0001 << reverse_line[1:0] : 4'b0001 << forward_line[1:0];
@@ -231,14 +240,14 @@ module ctu_lane_ingress #(
 
   // Ready comes from registered state only, so the port inputs reach flops
   // through one or two gates. It assumes that a request is taken whenever
-  // ready is high, and the skid absorbs the one request that can arrive
-  // after the stage stops.
+  // ready is high, and the second entry absorbs the one request that can
+  // arrive after the stage stops.
   logic [1:0]   i1_occupancy_next;
   logic [7:0]   outstanding;
   logic [7:0]   outstanding_next;
 
-  assign i1_occupancy_next = {1'b0, i1_valid} + {1'b0, skid_valid} + {1'b0, ready_register}
-                             - {1'b0, i1_pop};
+  assign i1_occupancy_next = {1'b0, hold_valid} + {1'b0, port_valid} + {1'b0, ready_register}
+                             - {1'b0, pop};
 
   // Accepted requests not yet returned, counted from the registered take
   assign outstanding_next = outstanding + {7'd0, accepted} + {7'd0, ready_register}
@@ -282,10 +291,40 @@ module ctu_lane_ingress #(
     end
   end
 
+  // I1 entry order
+  // Each entry carries the count of requests taken before it, and I2 must
+  // take them in that order with none lost or repeated.
+  logic [1:0]  check_taken;
+  logic [1:0]  check_popped;
+  logic [1:0]  check_port_order;
+  logic [1:0]  check_hold_order;
+  logic [1:0]  check_head_order;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      check_taken  <= 2'd0;
+      check_popped <= 2'd0;
+    end else begin
+      check_taken  <= check_taken + {1'b0, take};
+      check_popped <= check_popped + {1'b0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_keep) begin
+      check_port_order <= check_taken;
+    end
+    if (hold_load) begin
+      check_hold_order <= check_port_order;
+    end
+  end
+
+  assign check_head_order = hold_valid ? check_hold_order : check_port_order;
+
   always_ff @(posedge clk) begin
     if (!core_reset && check_armed == 16'hA5C3) begin
-      assert (!(take && skid_valid && !i1_load));
-      assert (!(skid_valid && !i1_valid));
+      assert (!(take && port_keep));
+      assert (!(pop && check_head_order != check_popped));
       assert (!(take && outstanding + {7'd0, accepted} >= 8'(ROB_DEPTH)));
       for (int s = 0; s < 4; s++) begin
         assert (!(credit_return[s] && credit[s] == 3'(QUEUE_DEPTH) && !(launch && i2_target[s])));
