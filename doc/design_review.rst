@@ -19,9 +19,9 @@ to R13 come from that review, and C1 and C2 from a second reading of the plan.
 The table gives each fault with its fix and the test or run that covers it.
 Bench runs are named as in the Cutbank-CTU implementation plan, section 10,
 and the two Murphi models (message model and pipeline model) run under
-``make model``. The status column gives the state at commit 9a0cdd2: "passed" means that
-the named bench runs and models pass, and "open" that the covering run has
-not been made yet.
+``make model``. The status column gives the state after run 13 (Cutbank-CTU
+run table): "passed" means that the named bench runs, models or checks pass,
+and "misses" that the covering run was made and the figure is not met.
 
 .. list-table:: Faults
    :header-rows: 1
@@ -55,14 +55,14 @@ not been made yet.
      - The enable register clears at reset with its inputs low, so the shard never sees its reset or sweeps. A ``busy`` of 0 in reset closes the gate early.
      - high
      - The enable register resets to 1 and holds the core reset until the shard has seen it. ``busy`` is high in reset and through the sweep.
-     - resets, four-state reset run
-     - bench passed; four-state run not written
+     - resets, four-state reset run (``make xcheck``)
+     - passed
    * - R5
      - An enable register clocked from the branch ahead of its gate is about 190 ps earlier than the balanced flops, against 100 ps of skew.
      - high
      - Enable registers are on the balanced tree, and the enable path has about 550 ps.
      - clock report of the routed design
-     - open
+     - passed for R5 (root-gate enables +133 ps SS, run 13); skew misses (165.9 ps SS, run 13)
    * - R6
      - With an S6 write in every cycle, buffered entries never drain, and an early ready threshold cuts one-shard throughput to about 70%.
      - high
@@ -86,7 +86,7 @@ not been made yet.
      - high
      - Output ``axi_phase``. The divider resets only with both resets. The ``s_axi_`` ports are timed against ``axi_clk``.
      - axi, resets, sign-off timing of ``s_axi_``
-     - bench passed; placed timing met; sign-off timing not run
+     - bench passed; ``axi_clk`` port-register skew passes in sign-off (10.3 ps SS, run 13), and the top's setup misses only on lane inputs
    * - R10
      - The buffers, with a reset on every flop, put the top far above its 16,000-cell estimate.
      - high
@@ -96,7 +96,7 @@ not been made yet.
    * - R11
      - The shard's south band cannot hold the write-back buffer and the line registers.
      - high
-     - The 19 um SRAM channels hold each bank's buffer group and data registers. Region densities are checked.
+     - The SRAM channels (21.6 um) hold each bank's buffer group and data registers. Region densities are checked.
      - density map of the first shard placement
      - done (runs 01, 05)
    * - R12
@@ -121,5 +121,5 @@ not been made yet.
      - Only the shards were clock-gated. The top's buffers are about 16,000 flops (the plan's own parts already came to 14,900, not 13,000), so with all four root gates off 46% of the flops are still clocked and the 15% idle limit could be broken.
      - high
      - The top's payload registers have write enables, and synthesis puts clock gates on them with their test enables tied to ``test_mode``. Idle power is measured per level.
-     - idle-power check on the routed design, from the idle and workload runs (not run yet)
-     - open
+     - idle-power check on the routed design, from the idle and workload runs (``make check-targets``)
+     - misses (15.04% against 15%, run 13)

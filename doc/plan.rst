@@ -412,8 +412,8 @@ workload runs on the routed design.
 6.1 Die and regions
 -------------------
 
-The die is about 458 x 226 um. The four shards stand in one row along the
-north, in order 0 to 3 from west to east, all in R0, with 6 um channels
+The die is about 467 x 226 um. The four shards stand in one row along the
+north, in order 0 to 3 from west to east, all in R0, with 6.3 um channels
 between them. A top strip runs the full width under them. Over the shards the
 top can route only on M7, which is vertical, so every east-west top wire runs
 in the strip. The regions are listed below (lower-left corners in um,
@@ -424,8 +424,8 @@ planned).
    ===================  ==============  =========================================
    Region               Place           Contents
    ===================  ==============  =========================================
-   shard s              (2 + 115 s,     ``u_shard0`` to ``u_shard3``, in R0
-                        40)
+   shard s              (1.73 + 117.5   ``u_shard0`` to ``u_shard3``, in R0
+                        s, 40.23)
    strip, west end      below shard 0   network lane ingress, its ROB SRAM (MY,
                                         pins facing east), result queues and
                                         drain
@@ -444,7 +444,7 @@ planned).
 A shard's eight SRAMs stand in two rows of two banks. Banks 0 and 1 form the
 south row and banks 2 and 3 the north row. In the north row each bank's
 ``lo`` SRAM is mirrored (MY) and its ``hi`` SRAM is in R0, so their pins face
-a channel of 19.64 um between them. The south row is also mirrored in x
+a channel of 21.61 um between them. The south row is also mirrored in x
 (``lo`` R180, ``hi`` MX) and stands 24 nm lower, which keeps its pins on the
 M4 tracks. An SRAM's read pins are in the lower 37 um of its edge, so the
 read pins of both rows meet at the middle of the channel, and the south
@@ -453,12 +453,27 @@ row's address and clock pins face the band.
 The channels are logic regions, not routing gaps. Each holds its banks'
 write-back groups, write-data and read-data registers and read gating. The
 bank mux ORs the two banks of a channel (0 and 2 west, 1 and 3 east) in
-that channel, so one line a channel runs down to the band. The channel
-width is set by global routing, which overflowed at 18.5 um where the two
-rows meet (Cutbank-CTU run table, run 09). A band about 14 um tall
-along the south edge holds the request side of S1 to S6, the forwarding
-network and the update logic. The share of cells in each region is checked in
-the density map of the first placement, and the band grows if it is over.
+that channel, so one line a channel runs down to the band. A band about
+14.6 um tall along the south edge holds the request side of S1 to S6, the
+forwarding network and the update logic. The share of cells in each region
+is checked in the density map of the first placement, and the band grows if
+it is over.
+
+The outline is set from the routed cell area. The routed shard is expected
+at about 4,500 um2 of cells, which at 52% of the core less the SRAMs would
+need 19,890 um2 of core. The outline goal of 20,300 to 21,300 um2 of die
+sets the floor, so the core is 110.11 x 182.79 um and the die 111.19 x
+184.41 um (20,504 um2). Utilization is then 51% at 4,500 um2, and the die
+area goal holds it between 49% and 54% for any routed cell area that the
+goal allows, which is the band that the project's target check applies.
+
+Along the south edge a strip of 1.08 um holds the pins and no rows. Each
+pin is a vertical wire on M3 or M5, 0.8 um long from the edge. The shard's
+own wires on M1, M2, M4 and M6 stay above 0.44 um, and its abstract blocks
+the top from those layers above 0.36 um and from M3 and M5 above the pins,
+so the top reaches a pin by a via below 0.36 um and the shard by one above
+0.44 um. In run 13 the first row's VSS rail and its vias stood at 0.54 um,
+where 14 pin wires shorted to them.
 
 6.3 Pins
 --------
@@ -603,14 +618,18 @@ recorded in runs/.
                                              14 x 109 = 1,526
    shard cell area          4,100 um2        52% of 7,900 (target at RTL
                                              freeze)
-   shard cells              23,000           estimate, 8 SRAMs
+   shard cells              about 20,200     corrected from the first
+                                             synthesis at ``WB_DEPTH`` 12
+                                             (estimate 23,000), 8 SRAMs
    die width                458 um           4 x 109 + 3 x 6 = 454 um, plus
                                              2 um at each end
    die height               226 um           184 + 40 (strip) + 2 um
    strip height             36 to 40 um      see below
-   top flops                about 16,000     section 5 (estimate)
-   top cells                about 26,000     16,000 flops and about 10,000 gates
-                                             (estimate), 2 SRAMs
+   top flops                about 16,400     corrected from the first
+                                             synthesis, by unit below
+   top cells                about 34,700     corrected from the first
+                                             synthesis (estimate 16,000),
+                                             2 SRAMs
    strip cell area          about 6,800 um2  16,000 x 0.36 um2 (SDFHx1) plus
                                              about 1,000 um2 of gates (estimate)
    =======================  ===============  ===================================
@@ -639,6 +658,31 @@ nearest the shard estimate, since depth 8 gave only 17,193 cells.
 The die is 2.0 times as wide as tall. The 6 um shard channels are well inside
 the 12 um allowed, and they carry no top logic.
 
+The top's flops fall into its units as follows (synthesis of the lane port
+register change, 16,445 flops, 35,960 cells).
+
+.. table:: Top flops by unit
+
+   ==================================  =====
+   Unit                                Flops
+   ==================================  =====
+   request crossbar (X1 queues)        7,868
+   result crossbar (stations, R2)      5,096
+   shard launch registers (X2)         784
+   network lane ingress                568
+   host lane ingress                   568
+   lane result and launch registers    566
+   network reorder buffer              337
+   host reorder buffer                 337
+   AXI slave and registers             211
+   shard register bus and wake         40
+   clock and reset                     28
+   other control                       42
+   ==================================  =====
+
+The crossbars hold 79% of the flops, as section 1 expects from the queue and
+station depths.
+
 The strip's height is set by four things. At the middle about 700 crossbar
 wires run east and west: the two 195-bit request buses of the lanes, four
 72-bit result buses, and their valids and credits. On M4 and M6 (pitches 48 and 64 nm) that is 36.5
@@ -651,8 +695,9 @@ the edge. The top's cells, about 6,800 um2 in about 15,900 um2 of strip
 of cells after the pin margin and the keep-out along the shards.
 
 The top's first estimate of 16,000 cells is exceeded, since its buffers alone
-are about 16,000 flops. The expected 26,000 cells are within the sign-off
-limit of 32,000.
+are about 16,000 flops. The specification's limit plans 32,000 cells for the
+top's own logic, and sign-off allows up to 48,000 with buffers and ties
+aside. Run 13's top counted 32,931 cells by that measure.
 
 Utilization is counted as standard-cell area (taps and ties included, fill
 and decap excluded) over the core area less the SRAM footprints and their
