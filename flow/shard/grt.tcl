@@ -33,13 +33,11 @@ set_kit_rc
 # Signals route on M2 to M6. Most of the demand is vertical, from the
 # SRAM pins down the channels to the band, and over the SRAMs only M5 is
 # open to it. The router keeps back a tenth of M2, M4 and M6 for pin
-# access and none of M3 and M5. With a tenth kept back on those as well,
-# 1,014 gcells overflowed on M3 and M5 where the two SRAM rows meet in the
-# west column.
+# access and a twentieth of M3 and M5.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.10
-set_global_routing_layer_adjustment M3 0.0
-set_global_routing_layer_adjustment M5 0.0
+set_global_routing_layer_adjustment M3 0.05
+set_global_routing_layer_adjustment M5 0.05
 
 # The strip between the south edge and 0.44 um holds the pins, and the top
 # routes there to reach them, under the abstract's obstructions. The shard's
@@ -73,9 +71,13 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
-# Detailed routing starts only from a global route without overflow, so
-# the router stops with an error where any is left.
-global_route -congestion_report_file $build/grt_congestion.rpt -congestion_iterations 50 -verbose
+# The overflow sits where the two SRAM rows meet in the west column. On
+# the cts database of run 14, three rounds left 139 gcells over with SS at
+# -52.7 ps, and ten left 28 at -138.8 ps. A tenth kept back on M3 and M5
+# left 1,009. Fifty rounds with nothing kept back on M3 and M5 cleared the
+# overflow, but the detailed router then started from 40,225 violations,
+# mostly on M3, and still had 16,803 after three rounds of 16 minutes.
+global_route -congestion_report_file $build/grt_congestion.rpt -congestion_iterations 3 -allow_congestion -verbose
 puts "global route: [expr {[clock seconds] - $start}] s"
 
 # --------------------------------------------------------------------------

@@ -20,9 +20,11 @@ set block [ord::get_db_block]
 # First placement
 # --------------------------------------------------------------------------
 
-# The rows hold the cells at about 60% of their area, as the SRAM halos
-# take a part of the core that the utilization count keeps.
-set density 0.66
+# The rows hold the cells at about half of their area. At a target of 0.66
+# the update logic packed to 70% of the area where the two SRAM rows meet
+# in the west channel, against 42% in run 13, and detailed routing stalled
+# there at 15,000 violations. A target close to the utilization spreads it.
+set density 0.55
 global_placement -skip_io -density $density
 
 # --------------------------------------------------------------------------
