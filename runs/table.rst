@@ -40,7 +40,15 @@ final in run 10), macros excluded.
    12    ctu_top    948cfef     GDS          -231.5     -2,829     -17.2 FF  0      14     9,150
    13    ctu_shard  948cfef     GDS          -182.0     -33,170    -47.9 SS  661    4      4,678
    13    ctu_top    948cfef     GDS          -188.8     -2,422     -7.9 FF   19     22     9,180
+   14a   ctu_shard  f924ad2     GDS          -80.4      -14,080    -26.7 SS  60     0      4,493
+   14b   ctu_shard  4ff62a7     detail rte   -30.6      -585.4     -21.9 FF  171    n/m    4,448
+   14    ctu_top    f924ad2     global rte   -106.0     -20,484    -25.7 FF  n/m    n/m    n/m
    ====  =========  ==========  ===========  =========  =========  ========  =====  =====  ==========
+
+Run 14a's figures are the sign-off command's, run 14b's and run 14's top
+are routed estimates after global routing, and run 14b's area is that after
+the tree. The top of run 14 used run 14a's views and a tree variant that
+was withdrawn (runs/14_shard_closure.rst, section 6).
 
 The column "RTL at" names the commit that holds the RTL of the run. The
 flow scripts of runs 01 to 04 were committed later, in 9e1cb5e and 9a0cdd2,
