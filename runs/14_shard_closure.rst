@@ -66,14 +66,14 @@ run 14's placement were these (SS, after the stage's repairs).
 
 .. table:: Tree trims, run 14 placement
 
-   ======================================================  ==============  ======  ======
-   Step                                                    SS sinks (ps)   SS      FF
-   ======================================================  ==============  ======  ======
-   trims, tree legalized after them                        309.1 to 411.8  133.4   69.0
-   tree legalized first and held, SRAMs a level ahead      279.6 to 400.3  96.9    67.8
-   SRAMs brought to 30 ps ahead of the flops               336.4 to 400.3  63.9    48.1
-   gates trimmed to the ungated flops, not the latest gate 317.7 to 374.7  57.1    45.5
-   ======================================================  ==============  ======  ======
+   =======================================================  ==============  ======  ======
+   Step                                                     SS sinks (ps)   SS      FF
+   =======================================================  ==============  ======  ======
+   trims, tree legalized after them                         309.1 to 411.8  133.4   69.0
+   tree legalized first and held, SRAMs a level ahead       279.6 to 400.3  96.9    67.8
+   SRAMs brought to 30 ps ahead of the flops                336.4 to 400.3  63.9    48.1
+   gates trimmed to the ungated flops, not the latest gate  317.7 to 374.7  57.1    45.5
+   =======================================================  ==============  ======  ======
 
 In the first step the builder had moved each payload gate onto its trunk,
 and legalization after the trims pushed the gates 50 to 112 um away from

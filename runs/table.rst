@@ -21,29 +21,29 @@ final in run 10), macros excluded.
 
 .. table:: Runs
 
-   ====  =========  ==========  ===========  =========  =========  ========  =====  =====  ==========
-   Run   Level      RTL at      Stage        WNS (ps)   TNS (ps)   Hold      Ovfl   DRC    Cells um2
-   ====  =========  ==========  ===========  =========  =========  ========  =====  =====  ==========
-   01    ctu_shard  d2ebfe2     placement    -19.0      -24.1      -10.6 FF  n/m    n/m    3,380
-   02    ctu_top    d2ebfe2     placement    -819       -157,600   n/m       n/m    n/m    9,841
-   03    ctu_top    9e1cb5e     placement    -95.5      -559.8     n/m       n/m    n/m    8,631
-   04    ctu_shard  9e1cb5e     placement    -27.4      -38.8      n/m       n/m    n/m    4,038
-   05    ctu_shard  9a0cdd2     placement    -29.3      -29.3      n/m       n/m    n/m    4,050
-   05    ctu_top    9a0cdd2     placement    +1.6       0.0        -8.2 SS   n/m    n/m    8,697
-   06    ctu_shard  7424f1f     placement    -0.3       -0.5       n/m       n/m    n/m    4,103
-   06    ctu_top    7424f1f     placement    +0.9       0.0        -9.0 SS   n/m    n/m    8,690
-   08    ctu_shard  6a551c8     clock tree   -0.3       -0.3       -26.3 FF  open   n/m    4,870
-   09    ctu_shard  0b52391     global rte   -82.9      -8,801.1   -72.2 FF  637    n/m    4,757
-   10    ctu_shard  cc67124     GDS          -216.3     -42,198.6  -85.4 SS  0      10,586 4,678
-   11    ctu_top    cc67124     GDS          -111.4     -9,902.0   -27.9 FF  0      n/m    9,164
-   12    ctu_shard  948cfef     GDS          -182.0     -33,170    -79.1 SS  735    4      4,678
-   12    ctu_top    948cfef     GDS          -231.5     -2,829     -17.2 FF  0      14     9,150
-   13    ctu_shard  948cfef     GDS          -182.0     -33,170    -47.9 SS  661    4      4,678
-   13    ctu_top    948cfef     GDS          -188.8     -2,422     -7.9 FF   19     22     9,180
-   14a   ctu_shard  f924ad2     GDS          -80.4      -14,080    -26.7 SS  60     0      4,493
-   14b   ctu_shard  4ff62a7     detail rte   -30.6      -585.4     -21.9 FF  171    n/m    4,448
-   14    ctu_top    f924ad2     global rte   -106.0     -20,484    -25.7 FF  n/m    n/m    n/m
-   ====  =========  ==========  ===========  =========  =========  ========  =====  =====  ==========
+   ====  =========  ==========  ===========  =========  =========  ========  =====  ======  ==========
+   Run   Level      RTL at      Stage        WNS (ps)   TNS (ps)   Hold      Ovfl   DRC     Cells um2
+   ====  =========  ==========  ===========  =========  =========  ========  =====  ======  ==========
+   01    ctu_shard  d2ebfe2     placement    -19.0      -24.1      -10.6 FF  n/m    n/m     3,380
+   02    ctu_top    d2ebfe2     placement    -819       -157,600   n/m       n/m    n/m     9,841
+   03    ctu_top    9e1cb5e     placement    -95.5      -559.8     n/m       n/m    n/m     8,631
+   04    ctu_shard  9e1cb5e     placement    -27.4      -38.8      n/m       n/m    n/m     4,038
+   05    ctu_shard  9a0cdd2     placement    -29.3      -29.3      n/m       n/m    n/m     4,050
+   05    ctu_top    9a0cdd2     placement    +1.6       0.0        -8.2 SS   n/m    n/m     8,697
+   06    ctu_shard  7424f1f     placement    -0.3       -0.5       n/m       n/m    n/m     4,103
+   06    ctu_top    7424f1f     placement    +0.9       0.0        -9.0 SS   n/m    n/m     8,690
+   08    ctu_shard  6a551c8     clock tree   -0.3       -0.3       -26.3 FF  open   n/m     4,870
+   09    ctu_shard  0b52391     global rte   -82.9      -8,801.1   -72.2 FF  637    n/m     4,757
+   10    ctu_shard  cc67124     GDS          -216.3     -42,198.6  -85.4 SS  0      10,586  4,678
+   11    ctu_top    cc67124     GDS          -111.4     -9,902.0   -27.9 FF  0      n/m     9,164
+   12    ctu_shard  948cfef     GDS          -182.0     -33,170    -79.1 SS  735    4       4,678
+   12    ctu_top    948cfef     GDS          -231.5     -2,829     -17.2 FF  0      14      9,150
+   13    ctu_shard  948cfef     GDS          -182.0     -33,170    -47.9 SS  661    4       4,678
+   13    ctu_top    948cfef     GDS          -188.8     -2,422     -7.9 FF   19     22      9,180
+   14a   ctu_shard  f924ad2     GDS          -80.4      -14,080    -26.7 SS  60     0       4,493
+   14b   ctu_shard  4ff62a7     detail rte   -30.6      -585.4     -21.9 FF  171    n/m     4,448
+   14    ctu_top    f924ad2     global rte   -106.0     -20,484    -25.7 FF  n/m    n/m     n/m
+   ====  =========  ==========  ===========  =========  =========  ========  =====  ======  ==========
 
 Run 14a's figures are the sign-off command's, run 14b's and run 14's top
 are routed estimates after global routing, and run 14b's area is that after
