@@ -184,8 +184,15 @@ only built against a routed shard's views.
 7. Not run or open
 ==================
 
-- The post-route repair stage of the shard was developed beside this run
-  on run 13's layout and is not in the flow.
+- A post-route repair stage for the shard was tried beside this run on
+  run 13's routed layout, and is not in the flow. Its reroute took setup at
+  SS from -182.0 to -84.4 ps after extraction (+8.8 ps on the estimate
+  before routing), hold to +4.1 ps at SS and +2.5 ps at FF in both modes,
+  and slew violations from 170 to 2, with 567 delay cells added and 2,423
+  of the tree stage's hold cells downsized (8.50% of cell area). It failed
+  its own bound: the router left 60 violations after the 12 passes that fit
+  in 15 GB, against the 36 the route stage had left, and later passes
+  needed 26 GB. Rerouting only the touched nets stopped on DRT-1231.
 - The top was not routed in this run, and the sign-off command was not run
   on the top.
 - The shard's global route ends with overflow.
