@@ -61,8 +61,6 @@ module ctu_write_buffer #(
 
   // The match of each write is compared one cycle ahead against the entries
   // as they will be after the edge, so the bank scheduler starts from flops.
-  // The match by bank leaves out the write's valid, which its user, the
-  // write-data select, has in a flop of its own.
   logic next_match_slot  [4][GROUP];
   logic write_match_slot [4][GROUP];
   logic allocate_slot    [4][GROUP];
@@ -75,7 +73,7 @@ module ctu_write_buffer #(
       for (int s = 0; s < GROUP; s++) begin
         write_match_slot[b][s] = write_valid && next_match_slot[b][s];
         write_match            = write_match || write_match_slot[b][s];
-        write_match_bank[b]    = write_match_bank[b] || next_match_slot[b][s];
+        write_match_bank[b]    = write_match_bank[b] || write_match_slot[b][s];
         if (write_bank == b[1:0] && !entry_valid[b][s])
           write_group_full = 1'b0;
       end
