@@ -32,10 +32,22 @@ top-clock-gates: $(TOP_BUILD)/clock_gates.odb
 top-place:       $(TOP_BUILD)/place.odb
 
 # --------------------------------------------------------------------------
+# Input checksums
+# --------------------------------------------------------------------------
+
+# As for the shard, a stage depends on the checksum file of its inputs, so
+# a view or script written again with the same content rebuilds nothing.
+$(TOP_BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# --------------------------------------------------------------------------
 # Synthesis: shards and register files are black boxes from their Liberty
 # --------------------------------------------------------------------------
 
-$(TOP_BUILD)/synth.v: $(TOP_RTL) flow/synth.tcl flow/common.tcl $(SHARD_LIB)
+$(TOP_BUILD)/synth.inputs: $(TOP_RTL) flow/synth.tcl flow/common.tcl $(SHARD_LIB)
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 	mkdir -p $(TOP_BUILD)
 	DESIGN=ctu_top \
 	SYNTH_NETLIST=$@ \
@@ -48,19 +60,24 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) flow/synth.tcl flow/common.tcl $(SHARD_LIB)
 # Layout stages, each from the checkpoint before it
 # --------------------------------------------------------------------------
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl $(TOP_TCL) $(TOP_SDC) $(SHARD_LEF)
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl $(TOP_TCL) $(TOP_SDC) $(SHARD_LEF)
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	$(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1
 
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl $(TOP_TCL)
+$(TOP_BUILD)/pdn.inputs: $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl $(TOP_TCL)
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.inputs
 	$(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1
 
-$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pdn.odb flow/top/scan.tcl $(TOP_TCL)
+$(TOP_BUILD)/scan.inputs: $(TOP_BUILD)/pdn.odb flow/top/scan.tcl $(TOP_TCL)
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.inputs
 	$(TOP_OPENROAD) flow/top/scan.tcl > $(TOP_BUILD)/scan.log 2>&1
 
-$(TOP_BUILD)/clock_gates.odb: $(TOP_BUILD)/scan.odb flow/top/clock_gates.tcl $(TOP_TCL)
+$(TOP_BUILD)/clock_gates.inputs: $(TOP_BUILD)/scan.odb flow/top/clock_gates.tcl $(TOP_TCL)
+$(TOP_BUILD)/clock_gates.odb: $(TOP_BUILD)/clock_gates.inputs
 	$(TOP_OPENROAD) flow/top/clock_gates.tcl > $(TOP_BUILD)/clock_gates.log 2>&1
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/clock_gates.odb flow/top/place.tcl $(TOP_TCL)
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/clock_gates.odb flow/top/place.tcl $(TOP_TCL)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
 	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1
 
 # --------------------------------------------------------------------------
@@ -84,10 +101,12 @@ top-grt: $(TOP_BUILD)/grt.odb
 # Clock tree and global route
 # --------------------------------------------------------------------------
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/top/cts.tcl $(TOP_TCL) constraints/ctu_top_func.sdc $(SHARD_LIB) $(SHARD_LIB_FF) $(TOP_SHARD_CLOCKS)
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb flow/top/cts.tcl $(TOP_TCL) constraints/ctu_top_func.sdc $(SHARD_LIB) $(SHARD_LIB_FF) $(TOP_SHARD_CLOCKS)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	SHARD_INSERTION_PS=$(SHARD_INSERTION_PS) $(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
 
-$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb flow/top/grt.tcl $(TOP_TCL) constraints/ctu_top_func.sdc $(SHARD_LIB) $(SHARD_LIB_FF)
+$(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.odb flow/top/grt.tcl $(TOP_TCL) constraints/ctu_top_func.sdc $(SHARD_LIB) $(SHARD_LIB_FF)
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.inputs
 	$(TOP_OPENROAD) flow/top/grt.tcl > $(TOP_BUILD)/grt.log 2>&1
 
 # --------------------------------------------------------------------------
@@ -103,21 +122,26 @@ top-gds:   $(TOP_BUILD)/final.gds
 
 TOP_ROUTER := openroad -exit -no_init -threads 8
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb flow/top/route.tcl $(TOP_TCL)
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/grt.odb flow/top/route.tcl $(TOP_TCL)
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_ROUTER) flow/top/route.tcl > $(TOP_BUILD)/route.log 2>&1
 
-$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb flow/extract.tcl flow/common.tcl
-	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(TOP_OPENROAD) flow/extract.tcl > $(TOP_BUILD)/route_spef.log 2>&1
+$(TOP_BUILD)/route_spef.inputs: $(TOP_BUILD)/route.odb flow/extract.tcl flow/common.tcl
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route_spef.inputs
+	EXTRACT_DB=$(TOP_BUILD)/route.odb EXTRACT_SPEF=$@ $(TOP_OPENROAD) flow/extract.tcl > $(TOP_BUILD)/route_spef.log 2>&1
 
 # Slew, setup and hold repaired on the extracted wires, and port buffers
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/top/eco.tcl $(TOP_TCL) constraints/ctu_top_func.sdc $(SHARD_LIB) $(SHARD_LIB_FF)
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef flow/top/eco.tcl $(TOP_TCL) constraints/ctu_top_func.sdc $(SHARD_LIB) $(SHARD_LIB_FF)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	$(TOP_ROUTER) flow/top/eco.tcl > $(TOP_BUILD)/eco.log 2>&1
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/top/final.tcl $(TOP_TCL) $(TOP_SDC)
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.odb flow/top/final.tcl $(TOP_TCL) $(TOP_SDC)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs
 	$(TOP_OPENROAD) flow/top/final.tcl > $(TOP_BUILD)/final.log 2>&1
 
 # The register files are abstracts with no layout of their own.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb scripts/stream_gds.py build/ctu_shard/final.gds
+$(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/final.odb scripts/stream_gds.py build/ctu_shard/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(TOP_BUILD)/final.def --top ctu_top \
 	    --tech $(TOP_KIT)/KLayout/asap7.lyt \
 	    --lef $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
