@@ -89,22 +89,41 @@ $(SHARD_BUILD)/cts.inputs: $(SHARD_BUILD)/place.odb flow/shard/cts.tcl flow/comm
 $(SHARD_BUILD)/grt.inputs: $(SHARD_BUILD)/cts.odb flow/shard/grt.tcl flow/common.tcl flow/checks.tcl constraints/ctu_shard_func.sdc
 
 # --------------------------------------------------------------------------
-# Detailed route, fill, extraction and GDS
+# Detailed route, post-route repair, fill, extraction and GDS
 # --------------------------------------------------------------------------
 
-.PHONY: shard-route shard-final shard-gds
+.PHONY: shard-route shard-eco shard-final shard-gds
 
 shard-route: $(SHARD_BUILD)/route.odb
+shard-eco:   $(SHARD_BUILD)/eco.odb
 shard-final: $(SHARD_BUILD)/final.odb
 shard-gds:   $(SHARD_BUILD)/final.gds
 
-$(SHARD_BUILD)/route.inputs: $(SHARD_BUILD)/grt.odb flow/shard/route.tcl flow/common.tcl
-$(SHARD_BUILD)/final.inputs: $(SHARD_BUILD)/route.odb flow/shard/final.tcl flow/common.tcl flow/checks.tcl constraints/ctu_shard_func.sdc
-$(SHARD_BUILD)/gds.inputs:   $(SHARD_BUILD)/final.odb scripts/stream_gds.py
+$(SHARD_BUILD)/route.inputs:   $(SHARD_BUILD)/grt.odb flow/shard/route.tcl flow/common.tcl
+$(SHARD_BUILD)/extract.inputs: $(SHARD_BUILD)/route.odb flow/extract.tcl flow/common.tcl
+$(SHARD_BUILD)/eco.inputs:     $(SHARD_BUILD)/route.odb $(SHARD_BUILD)/route.spef $(SHARD_BUILD)/route_drc.rpt \
+                               flow/shard/eco.tcl flow/extract.tcl flow/common.tcl flow/checks.tcl \
+                               constraints/ctu_shard_func.sdc constraints/ctu_shard_shift.sdc
+$(SHARD_BUILD)/final.inputs:   $(SHARD_BUILD)/eco.odb flow/shard/final.tcl flow/common.tcl flow/checks.tcl constraints/ctu_shard_func.sdc
+$(SHARD_BUILD)/gds.inputs:     $(SHARD_BUILD)/final.odb scripts/stream_gds.py
 
 $(SHARD_BUILD)/route.odb: $(SHARD_BUILD)/route.inputs
 	$(SHARD_ROUTER) -log $(SHARD_BUILD)/route.log flow/shard/route.tcl > $(SHARD_BUILD)/route.out 2>&1 \
 	    || { tail -n 15 $(SHARD_BUILD)/route.out; exit 1; }
+
+# Written by the route stage next to its database
+$(SHARD_BUILD)/route_drc.rpt: $(SHARD_BUILD)/route.odb
+
+$(SHARD_BUILD)/route.spef: $(SHARD_BUILD)/extract.inputs
+	EXTRACT_DB=$(SHARD_BUILD)/route.odb EXTRACT_SPEF=$@ \
+	$(SHARD_OPENROAD) -log $(SHARD_BUILD)/extract.log flow/extract.tcl > $(SHARD_BUILD)/extract.out 2>&1 \
+	    || { tail -n 15 $(SHARD_BUILD)/extract.out; exit 1; }
+
+# The stage runs its repair, router and timing sessions itself, the router
+# at eight threads and the rest at four.
+$(SHARD_BUILD)/eco.odb: $(SHARD_BUILD)/eco.inputs
+	$(SHARD_OPENROAD) -log $(SHARD_BUILD)/eco.log flow/shard/eco.tcl > $(SHARD_BUILD)/eco.out 2>&1 \
+	    || { grep -v STA-1212 $(SHARD_BUILD)/eco.out | tail -n 15; exit 1; }
 
 # The SRAM is an abstract with no layout of its own.
 $(SHARD_BUILD)/final.gds: $(SHARD_BUILD)/gds.inputs

@@ -6,7 +6,7 @@ source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/../checks.tcl
 
 set build $::env(SHARD_BUILD)
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # --------------------------------------------------------------------------
 # Fill

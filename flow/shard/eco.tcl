@@ -1,0 +1,570 @@
+# ==========================================================================
+# eco.tcl  Shard post-route repair on extracted wires
+# ==========================================================================
+
+source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/../checks.tcl
+
+set build  $::env(SHARD_BUILD)
+set script [file normalize [info script]]
+suppress_message STA 1212
+
+# The stage runs in several sessions of this file, chosen by ECO_STEP:
+# repair, route and figures each get their own, and the session without
+# ECO_STEP runs them in turn. The router then holds no timing data, and
+# the shift SDC never meets the functional one.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "stage"}]
+
+# --------------------------------------------------------------------------
+# Timing session
+# --------------------------------------------------------------------------
+
+# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, so in
+# shift the sequential views are read from copies without that condition,
+# or the gated registers would go untimed.
+proc shift_liberty {lib} {
+    global build
+    if {![string match *_SEQ_* [file tail $lib]]} { return $lib }
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+        error "no ICG condition to take out of $lib"
+    }
+    file mkdir $build/eco_liberty
+    set copy $build/eco_liberty/[file tail $lib]
+    set stream [open $copy w]
+    puts -nonewline $stream $text
+    close $stream
+    return $copy
+}
+
+# Each corner reads the SPEF on its own, as one read leaves the fast
+# corner's hold some picoseconds off.
+proc load_timing {mode database spef} {
+    global sram_lib
+    read_db $database
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach lib [concat [kit_liberty $corner] [list $sram_lib]] {
+            if {$mode eq "shift"} { set lib [shift_liberty $lib] }
+            read_liberty -corner $corner $lib
+        }
+    }
+    set ::clock_tree_built 1
+    read_sdc_strict constraints/ctu_shard_$mode.sdc
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Worst and total slack in ps at each corner, and pins over the slew limit
+proc timing_figures {} {
+    sta::find_requireds
+    set figures {}
+    foreach corner {SS FF} {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            dict set figures "$corner $check" [list \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+        }
+    }
+    dict set figures slew [sta::max_slew_violation_count]
+    return $figures
+}
+
+proc figures_line {label figures} {
+    set line [format "%-24s" $label]
+    foreach key {{SS setup} {FF setup} {SS hold} {FF hold}} {
+        lassign [dict get $figures $key] worst total
+        append line [format "  %7.1f %9.1f" $worst $total]
+    }
+    append line [format "  %5d" [dict get $figures slew]]
+    puts $line
+    return $line
+}
+
+proc write_result {result} {
+    set stream [open $::env(ECO_OUT) w]
+    puts $stream $result
+    close $stream
+}
+
+# ==========================================================================
+# Figures of one mode on a routed database
+# ==========================================================================
+
+if {$step eq "figures"} {
+    load_timing $::env(ECO_MODE) $::env(ECO_DB) $::env(ECO_SPEF)
+    write_result [timing_figures]
+    if {[info exists ::env(ECO_PATHS)]} {
+        set report $::env(ECO_PATHS)
+        report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > $report
+        report_checks -path_delay min -scenes SS -group_path_count 5 -digits 1 >> $report
+        report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 >> $report
+        report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    }
+    exit
+}
+
+# ==========================================================================
+# Repair on routed wires
+# ==========================================================================
+
+if {$step eq "repair"} {
+    set round $::env(ECO_ROUND)
+    load_timing func $::env(ECO_DB) $::env(ECO_SPEF)
+    set block [ord::get_db_block]
+    set_dont_use $kit_dont_use
+    set_kit_rc
+    set_routing_layers -signal M2-M6 -clock M4-M6
+    set_global_routing_layer_adjustment M2-M6 0.10
+    set_global_routing_layer_adjustment M3 0.05
+    set_global_routing_layer_adjustment M5 0.05
+    set summary {}
+
+    # Untouched nets keep their extracted wires. Nets that a repair
+    # changes get placement estimates, never the wire-load model, which
+    # would size delay cells for no wire at all.
+    estimate_parasitics -placement
+    foreach corner {SS FF} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    lappend summary [figures_line "round $round, extracted" [timing_figures]]
+
+    proc net_terms {net} {
+        set terms {}
+        foreach iterm [$net getITerms] {
+            lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] { lappend terms [$bterm getName] }
+        return [lsort $terms]
+    }
+    set before_net [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set before_net [$net getName] [net_terms $net]
+    }
+    set before_inst [dict create]
+    foreach inst [$block getInsts] {
+        dict set before_inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    # The resizer estimates every net that it touches, those of resized
+    # cells included, and the estimates run well short of the routed wires.
+    # After each repair the extracted wires are read again, and only nets
+    # whose pins changed keep estimates. The SPEF names pins that such nets
+    # have lost (STA-1651).
+    suppress_message STA 1651
+    proc refresh_parasitics {} {
+        global before_net
+        foreach corner {SS FF} {
+            read_spef -corner $corner $::env(ECO_SPEF)
+        }
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isSpecial]} continue
+            set name [$net getName]
+            if {[dict exists $before_net $name] && [dict get $before_net $name] eq [net_terms $net]} continue
+            est::estimate_parasitic_net [sta::find_net $name]
+        }
+    }
+
+    # Hold cells are the holdN instances, and taps, fill and macros are no
+    # cell area, as in the target check.
+    proc hold_share {} {
+        set cells 0.0
+        set hold  0.0
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+            set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+            set cells [expr {$cells + $area}]
+            if {[regexp {^hold\d+$} [$inst getName]]} { set hold [expr {$hold + $area}] }
+        }
+        return [expr {100.0 * $hold / $cells}]
+    }
+    set hold_share_before [hold_share]
+
+    global_route -start_incremental
+
+    # ----------------------------------------------------------------------
+    # Slew and capacitance
+    # ----------------------------------------------------------------------
+
+    # scan_en and test_mode are constant in either mode, but their nets
+    # must meet the slew limit all the same.
+    if {$round == 1} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        repair_design -slew_margin 10 -cap_margin 10
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+        refresh_parasitics
+        lappend summary [figures_line "slew repaired" [timing_figures]]
+    }
+
+    # ----------------------------------------------------------------------
+    # Setup
+    # ----------------------------------------------------------------------
+
+    # Each pass sees the cells that it resizes on estimated wires, so it
+    # stops short of its margin once the extracted wires are read again.
+    # Passes go on until the slow corner keeps 5 ps. Buffer removal would
+    # take out hold cells on the critical paths. New nets come out of the
+    # router with up to 200 ps more than their estimate, so the second
+    # round only resizes cells.
+    set setup_moves [expr {$round == 1 ? {} : {-skip_buffering -skip_gate_cloning}}]
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal {*}$setup_moves
+        refresh_parasitics
+        set figures [timing_figures]
+        lappend summary [figures_line "setup pass $pass" $figures]
+        if {[lindex [dict get $figures {SS setup}] 0] >= 5.0} break
+    }
+
+    # ----------------------------------------------------------------------
+    # Hold in both modes
+    # ----------------------------------------------------------------------
+
+    # With scan_en and test_mode free, the scan hops are timed at the core
+    # clock next to the functional paths. Shift has the same clock tree,
+    # uncertainty and minimum port delays, so one repair serves both modes.
+    # The delay cells are otherwise barred by the kit's don't-use list, and
+    # the 3% cap keeps the hold cells under their area limit. The second
+    # round repairs what its resizing took back.
+    set hold_limit_pct 9.5
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 3} message]} {
+        if {![string match *RSZ-0060* $message]} { error $message }
+        puts "hold repair stopped at its cell limit"
+    }
+    set_dont_use $kit_dont_use
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    refresh_parasitics
+    lappend summary [figures_line "hold repaired" [timing_figures]]
+    set hold_share_after [hold_share]
+    if {$hold_share_after > $hold_limit_pct} {
+        error [format "hold cells take %.2f%% of the cell area, over %.1f%%" $hold_share_after $hold_limit_pct]
+    }
+
+    # ----------------------------------------------------------------------
+    # Legalisation of new and resized cells
+    # ----------------------------------------------------------------------
+
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_inst $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[dict get $before_inst $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    refresh_parasitics
+    lappend summary [figures_line "legalised" [timing_figures]]
+
+    # ----------------------------------------------------------------------
+    # Nets to route again
+    # ----------------------------------------------------------------------
+
+    set added   [dict create]
+    set resized [dict create]
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $before_inst $name]} {
+            dict incr added $master
+            dict set changed $name 1
+            continue
+        }
+        lassign [dict get $before_inst $name] old_master location
+        if {$old_master ne $master} { dict incr resized "$old_master to $master" }
+        if {$old_master ne $master || $location ne [$inst getLocation]} { dict set changed $name 1 }
+    }
+
+    # Pins of the cells that abut a changed cell can lose their access
+    # points to it, and a wire kept on such a pin stops the router with
+    # DRT-1231, so their nets are routed again as well.
+    set rows [dict create]
+    foreach name [dict keys $changed] {
+        set box [[$block findInst $name] getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set reach [[[lindex [$block getRows] 0] getSite] getWidth]
+    set neighbours [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {![dict exists $rows [$box yMin]] || [dict exists $changed [$inst getName]]} continue
+        set x0 [expr {[$box xMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        foreach span [dict get $rows [$box yMin]] {
+            lassign $span left right
+            if {$left <= $x1 && $right >= $x0} {
+                dict set neighbours [$inst getName] 1
+                break
+            }
+        }
+    }
+
+    set touched_nets 0
+    set neighbour_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        set touched [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_terms $net]}]
+        set near 0
+        foreach iterm [$net getITerms] {
+            set inst [[$iterm getInst] getName]
+            if {[dict exists $changed $inst]} { set touched 1; break }
+            if {[dict exists $neighbours $inst]} { set near 1 }
+        }
+        if {!$touched && !$near} continue
+        if {$touched} { incr touched_nets } else { incr neighbour_nets }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "changed cells [dict size $changed], changed nets $touched_nets, neighbouring nets $neighbour_nets"
+    # The route stage left some overflow where the SRAM rows meet, so the
+    # changed nets may cross it too. The detailed router's count decides.
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_congestion_$round.rpt
+    write_db $::env(ECO_OUT_DB)
+
+    write_result [dict create summary $summary added $added resized $resized \
+        changed_cells [dict size $changed] changed_nets $touched_nets neighbour_nets $neighbour_nets \
+        hold_share [list $hold_share_before $hold_share_after] \
+        estimate [timing_figures]]
+    exit
+}
+
+# ==========================================================================
+# Detailed route of the nets without wires
+# ==========================================================================
+
+if {$step eq "route"} {
+    read_db $::env(ECO_DB)
+    set block [ord::get_db_block]
+    set_routing_layers -signal M2-M6 -clock M4-M6
+
+    set open_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {![llength [$net getGuides]]} { error "net [$net getName] has neither wire nor guide" }
+        incr open_nets
+    }
+    puts "nets to route: $open_nets"
+
+    # A kept wire on a pin that has lost its access point stops the
+    # router with DRT-1231. Its net is then routed again too.
+    set stopped 0
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {detailed_route -output_drc $::env(ECO_DRC) \
+                -droute_end_iter $::env(ECO_ROUTER_PASSES) -or_seed 1 -verbose 1} message]} {
+            set stopped 0
+            break
+        }
+        if {![string match *DRT-1231* $message]} { error $message }
+        set stopped 1
+        set freed 0
+        foreach word [regsub -all {[^A-Za-z0-9_/\[\]\.\$\\]+} $message " "] {
+            set net [$block findNet $word]
+            if {$net eq "NULL"} {
+                set iterm [$block findITerm $word]
+                if {$iterm ne "NULL"} { set net [$iterm getNet] }
+            }
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+            }
+        }
+        puts "router stopped: $message; wires removed: $freed"
+        if {!$freed} { error "router stopped and no net to free: $message" }
+    }
+    if {$stopped} { error "router still stops with DRT-1231" }
+    set violations [drt::detailed_route_num_drvs]
+    puts "route violations: $violations"
+
+    check_antennas -report_file $::env(ECO_ANTENNAS)
+    if {![design_is_routed]} { error "nets are left unrouted" }
+    write_db $::env(ECO_OUT_DB)
+    write_result [dict create violations $violations nets $open_nets]
+    exit
+}
+
+# ==========================================================================
+# Stage
+# ==========================================================================
+
+# Runs one step of this file in a session of its own and returns what it
+# wrote, a Tcl dictionary.
+proc run_step {step threads label settings} {
+    global build script
+    set out $build/eco_$label.txt
+    file delete $out
+    set settings [dict merge $settings [dict create ECO_STEP $step ECO_OUT $out]]
+    dict for {name value} $settings { set ::env($name) $value }
+    set log $build/eco_$label.log
+    set failed [catch {exec openroad -no_init -exit -threads $threads -log $log $script > /dev/null 2>@1} message]
+    foreach name [dict keys $settings] { unset ::env($name) }
+    if {$failed || ![file exists $out]} {
+        catch {puts [exec tail -n 15 $log]}
+        error "eco step $label failed: $message"
+    }
+    set stream [open $out]
+    set result [read $stream]
+    close $stream
+    return $result
+}
+
+proc extract {database spef} {
+    global build
+    set ::env(EXTRACT_DB)   $database
+    set ::env(EXTRACT_SPEF) $spef
+    set log $build/eco_extract_[file rootname [file tail $spef]].log
+    set failed [catch {exec openroad -no_init -exit -threads 4 -log $log flow/extract.tcl > /dev/null 2>@1} message]
+    unset ::env(EXTRACT_DB) ::env(EXTRACT_SPEF)
+    if {$failed || ![file exists $spef]} {
+        catch {puts [exec tail -n 15 $log]}
+        error "extraction of $database failed: $message"
+    }
+}
+
+proc mode_figures {label database spef {paths {}}} {
+    set figures {}
+    foreach mode {func shift} {
+        set settings [dict create ECO_MODE $mode ECO_DB $database ECO_SPEF $spef]
+        if {$paths ne ""} { dict set settings ECO_PATHS ${paths}_$mode.rpt }
+        dict set figures $mode [run_step figures 4 ${label}_$mode $settings]
+    }
+    return $figures
+}
+
+set start [clock seconds]
+file delete $build/eco.odb
+set summary {}
+
+# --------------------------------------------------------------------------
+# Routed database
+# --------------------------------------------------------------------------
+
+set stream [open $build/route_drc.rpt]
+set violation_bound [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+
+set before [mode_figures routed $build/route.odb $build/route.spef]
+foreach mode {func shift} {
+    lappend summary [figures_line "routed, $mode" [dict get $before $mode]]
+}
+
+# --------------------------------------------------------------------------
+# Repair rounds
+# --------------------------------------------------------------------------
+
+# The first round repairs slew, setup and hold. A second round repairs
+# setup once more if the new wires lost slack against the estimates.
+set database $build/route.odb
+set spef     $build/route.spef
+set rounds   {}
+for {set round 1} {$round <= 2} {incr round} {
+    set repair [run_step repair 4 repair_$round [dict create ECO_ROUND $round \
+        ECO_DB $database ECO_SPEF $spef ECO_OUT_DB $build/eco_placed_$round.odb]]
+    foreach line [dict get $repair summary] { lappend summary $line }
+
+    # The pass limit keeps the router out of the late stubborn-tile passes
+    # that need twice the memory, and a count over the route stage's own
+    # fails the stage below.
+    set route [run_step route 8 route_$round [dict create ECO_DB $build/eco_placed_$round.odb \
+        ECO_OUT_DB $build/eco_routed_$round.odb ECO_DRC $build/eco_drc_$round.rpt \
+        ECO_ANTENNAS $build/eco_antennas_$round.rpt ECO_ROUTER_PASSES 30]]
+    set violations [dict get $route violations]
+    lappend rounds [list $round $repair $route]
+    set last $round
+
+    set database $build/eco_routed_$round.odb
+    set spef     $build/eco_routed_$round.spef
+    extract $database $spef
+    set after [mode_figures rerouted_$round $database $spef $build/eco_paths_$round]
+    foreach mode {func shift} {
+        lappend summary [figures_line "rerouted $round, $mode" [dict get $after $mode]]
+    }
+
+    set estimated [lindex [dict get [dict get $repair estimate] {SS setup}] 0]
+    set extracted [lindex [dict get [dict get $after func] {SS setup}] 0]
+    if {$violations > $violation_bound || $extracted >= 0 || $extracted >= $estimated} break
+}
+
+# --------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------
+
+set report $build/eco_timing.rpt
+set file [open $report w]
+puts $file "ctu_shard post-route repair"
+puts $file ""
+puts $file "Worst and total negative slack in ps, pins over the slew limit. Rows named"
+puts $file "routed, extracted and rerouted are timed on extracted wires, the others on"
+puts $file "extracted wires with placement estimates for the changed nets."
+puts $file ""
+puts $file [format "%-24s  %17s  %17s  %17s  %17s  %5s" "" "SS setup" "FF setup" "SS hold" "FF hold" "slew"]
+foreach line $summary { puts $file $line }
+foreach entry $rounds {
+    lassign $entry round repair route
+    puts $file ""
+    puts $file "Round $round"
+    puts $file [format "  changed cells %d, changed nets %d, neighbouring nets routed again %d" \
+        [dict get $repair changed_cells] [dict get $repair changed_nets] [dict get $repair neighbour_nets]]
+    puts $file [format "  hold cells %.2f%% of cell area before, %.2f%% after" {*}[dict get $repair hold_share]]
+    puts $file [format "  router violations %d (route stage %d), %d nets routed" \
+        [dict get $route violations] $violation_bound [dict get $route nets]]
+    puts $file "  cells added"
+    dict for {master count} [dict get $repair added] { puts $file [format "    %-40s %5d" $master $count] }
+    puts $file "  cells resized"
+    dict for {swap count} [dict get $repair resized] { puts $file [format "    %-60s %5d" $swap $count] }
+}
+puts $file ""
+puts $file "Run time [expr {[clock seconds] - $start}] s"
+close $file
+foreach mode {func shift} {
+    exec cat $build/eco_paths_${last}_$mode.rpt >> $report
+}
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+# A check may lose margin as long as it still passes, but a failing one may
+# not get worse, and its total may not grow.
+proc worse {label before after} {
+    set faults {}
+    foreach key {{SS setup} {FF setup} {SS hold} {FF hold}} {
+        lassign [dict get $before $key] worst_before total_before
+        lassign [dict get $after $key] worst_after total_after
+        if {$worst_after < 0 && $worst_after < $worst_before - 0.05} {
+            lappend faults [format "%s %s worst slack %.1f ps, was %.1f" $label $key $worst_after $worst_before]
+        }
+        if {$total_after < $total_before - 0.05} {
+            lappend faults [format "%s %s total slack %.1f ps, was %.1f" $label $key $total_after $total_before]
+        }
+    }
+    if {[dict get $after slew] > [dict get $before slew]} {
+        lappend faults "$label slew violations [dict get $after slew], were [dict get $before slew]"
+    }
+    return $faults
+}
+set faults {}
+foreach mode {func shift} {
+    lappend faults {*}[worse $mode [dict get $before $mode] [dict get $after $mode]]
+}
+if {$violations > $violation_bound} {
+    lappend faults "the router left $violations violations, the route stage $violation_bound"
+}
+foreach line $summary { puts $line }
+puts "router violations $violations, route stage $violation_bound"
+if {[llength $faults]} { error "eco failed: [join $faults {; }]" }
+
+file copy -force $database $build/eco.odb
+file copy -force $spef     $build/eco.spef
+puts "eco stage: [expr {[clock seconds] - $start}] s"
