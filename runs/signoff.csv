@@ -6,18 +6,18 @@ ctu_shard,bench_latency_cycles,16
 ctu_shard,bench_shard_throughput_pct,100
 ctu_shard,bench_workload_end_ns,3851
 ctu_shard,bench_workload_start_ns,519
-ctu_shard,cell_area_um2,4414.15
+ctu_shard,cell_area_um2,4487.75
 ctu_shard,core_area_um2,20126.3
 ctu_shard,die_area_um2,20503.8
 ctu_shard,excepted_endpoints,0
 ctu_shard,exceptions,4
-ctu_shard,hold_slack_ns,-0.026718
+ctu_shard,hold_slack_ns,0.003115
 ctu_shard,period_ns,0.833
-ctu_shard,power_mw,59.392
-ctu_shard,setup_slack_ns,-0.080357
+ctu_shard,power_mw,59.4425
+ctu_shard,setup_slack_ns,-0.022627
 ctu_shard,synth_cells,21217
 ctu_shard,timed_endpoints,27076
-ctu_shard,wire_length_um,379607
+ctu_shard,wire_length_um,384310
 ctu_top,bench_idle_end_ns,2775
 ctu_top,bench_idle_start_ns,276
 ctu_top,bench_lane_throughput_pct,100
