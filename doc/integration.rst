@@ -14,10 +14,10 @@ Cutbank-CTU interface datasheet, and the floorplan and clocking are those of
 the Cutbank-CTU implementation plan.
 
 The block is not signed off. Section 8 lists every item that is not met.
-Figures marked "run 13" come from the last full build, ``make signoff`` in a
-clean clone at commit 004aced, and are replaced after each full build. The
-outline, pins and scan chains as measured on the build whose views were last
-committed are in ``handoff/`` (section 7).
+Figures marked "run 15" come from the last build of both levels, at commit
+5aff6d5 (runs/15_post_route_repair.rst), and are replaced after each full
+build. The outline, pins and scan chains of that build are in ``handoff/``
+(section 7).
 
 1. Outline and pins
 ===================
@@ -30,33 +30,31 @@ north edge has no pins.
 
 The outlines were measured from the final databases as follows.
 
-.. table:: Outlines (run 13)
+.. table:: Outlines (run 15)
 
    ==============  ======================  =====================================
    Level           Outline                 Placement
    ==============  ======================  =====================================
-   ``ctu_top``     451.548 x 225.450 um    chosen by the chip
-   ``ctu_shard``   107.244 x 183.870 um    lower-left corners at x = 1.728,
-                                           115.344, 228.960 and 342.576 um,
+   ``ctu_top``     467.154 x 225.990 um    chosen by the chip
+   ``ctu_shard``   111.186 x 184.410 um    lower-left corners at x = 1.728,
+                                           119.232, 236.736 and 354.240 um,
                                            y = 40.230 um
    ==============  ======================  =====================================
 
-The next build moves the shard to about 112.6 x 183.9 um, which gives 52%
-utilization by the plan's count, and the die to about 473 x 226 um. The
-header of ``handoff/ctu_top_pins.txt`` and ``handoff/ctu_shard_pins.txt``
+The header of ``handoff/ctu_top_pins.txt`` and ``handoff/ctu_shard_pins.txt``
 gives the outline, the macro places and the pin count of each edge as the
 views were last built.
 
 The pins of the top are placed as listed below.
 
-.. table:: Pin edges of ctu_top (run 13)
+.. table:: Pin edges of ctu_top (run 15)
 
    ======  =====  =====  ===================================  ========================
    Edge    Layer  Count  Pins                                 Span
    ======  =====  =====  ===================================  ========================
-   west    M4     244    ``net_`` lane                        y = 2.46 to 37.45 um
-   east    M4     244    ``host_`` lane                       y = 2.46 to 39.18 um
-   south   M5     158    ``clk``, ``rst_n``, ``axi_rst_n``,   x = 195.85 to 255.76 um
+   west    M4     244    ``net_`` lane                        y = 4.19 to 39.18 um
+   east    M4     244    ``host_`` lane                       y = 4.19 to 39.18 um
+   south   M5     158    ``clk``, ``rst_n``, ``axi_rst_n``,   x = 203.63 to 263.53 um
                          ``axi_phase``, ``s_axi_``,
                          ``scan_en``, ``test_mode``,
                          ``scan_in``, ``scan_out``
@@ -65,7 +63,7 @@ The pins of the top are placed as listed below.
 Pins are 24 nm wide, 84 nm deep and at least 144 nm apart. Each lane's
 source and sink should sit next to its edge, and the AXI master near the
 middle of the south edge. The shard has all 324 of its signal pins on its
-south edge (198 on M3 and 126 on M5), with ``clk`` at x = 53.628 um.
+south edge (163 on M3 and 161 on M5), with ``clk`` at x = 55.596 um.
 
 The top routes on M1 to M7. M8 and M9 carry only power over the whole block.
 The LEF abstract obstructs every layer from M1 to M9 over the block, except
@@ -76,7 +74,7 @@ pin from outside the block only.
 =========
 
 The block has one clock input, ``clk``, at 833 ps, on the south edge at
-x = 198.444 um (run 13). The AXI4-Lite clock is made inside the block by a
+x = 206.508 um (run 15). The AXI4-Lite clock is made inside the block by a
 gate that passes every second ``clk`` pulse, so the chip supplies no second
 clock. Each rising edge of ``axi_clk`` is a rising edge of ``clk``, and the
 output ``axi_phase`` is high in each ``clk`` cycle that ends with one
@@ -93,16 +91,16 @@ The latency from ``clk`` to the block's clock pins was measured flat across
 both levels, with extracted parasitics and 5% OCV, as the midpoint of early
 and late arrival.
 
-.. table:: Clock latency from the clk pin (run 13)
+.. table:: Clock latency from the clk pin (run 15)
 
    =============================  =============  =============  ===========
    Sinks                          SS             FF             Sinks
    =============================  =============  =============  ===========
-   core_clk, top level            544 to 625 ps  318 to 390 ps  16,367
-   core_clk, inside the shards    464 to 630 ps  304 to 415 ps  24,628
-   core_clk, SRAM clock pins      481 to 578 ps  320 to 369 ps  36
-   axi_clk flops                  579 to 597 ps  330 to 339 ps  82
-   shard ``clk`` pins             220 to 237 ps  152 to 166 ps  4
+   core_clk, top level            566 to 691 ps  338 to 438 ps  16,367
+   core_clk, inside the shards    491 to 609 ps  335 to 418 ps  24,644
+   core_clk, SRAM clock pins      491 to 614 ps  335 to 382 ps  36
+   axi_clk flops                  618 to 632 ps  349 to 357 ps  82
+   shard ``clk`` pins             224 to 243 ps  155 to 172 ps  4
    =============================  =============  =============  ===========
 
 The Liberty models of the block already contain this latency, so the chip
@@ -181,7 +179,7 @@ top's own, and ``scan_in[4s+7:4s+4]`` and ``scan_out[4s+7:4s+4]`` pass
 through the four chains of shard s (Cutbank-CTU interface datasheet, section
 10). The chains were traced in the final databases as follows.
 
-.. table:: Scan chains (run 13)
+.. table:: Scan chains (run 15)
 
    ===========================  ===========================  ======  ==========
    Chains                       Flops                        Lock-   Inverting
@@ -189,8 +187,8 @@ through the four chains of shard s (Cutbank-CTU interface datasheet, section
    ===========================  ===========================  ======  ==========
    0 to 2 (top)                 4,112 each                   none    no
    3 (top)                      4,109                        none    yes
-   4s+4 to 4s+6 (shard s)       1,538 each                   none    no
-   4s+7 (shard s)               1,535                        none    yes
+   4s+4 to 4s+6 (shard s)       1,539 each                   none    yes
+   4s+7 (shard s)               1,536                        none    no
    ===========================  ===========================  ======  ==========
 
 Every scan flop takes its scan input from the inverted output of the one
@@ -204,15 +202,16 @@ end flops as last built.
 ========
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh,
-18 for each rail, 1.6 um wide on a 25 um pitch, running from y = 1.341 to
-224.109 um. The ``VSS`` straps start at x = 6.928 um and the ``VDD`` straps
-at x = 19.428 um (run 13). M8 and M9 carry only power over the whole block.
+2 um wide on a 6 um pitch for each rail, the two rails interleaved, running
+from y = 1.341 to 224.649 um. The 78 ``VSS`` straps start at x = 2.728 um
+and the 77 ``VDD`` straps at x = 5.728 um (run 15). M8 and M9 carry only
+power over the whole block.
 
 The IR-drop analysis of the block feeds each rail at bump sites on a 50 um
 grid, the ``VDD`` grid starting half a pitch from the lower-left corner and
 the ``VSS`` grid a full pitch from it. A bump lands on the strap of its rail
 nearest its grid point and feeds it at points every 2 um along the 16 um
-under its pad, which gives 9 x 4 bumps a rail on the run-13 die. The block's
+under its pad, which gives 9 x 4 bumps a rail on the run-15 die. The block's
 static IR budget of 3% per rail (2.0% in the top and 1.0% in a shard) is
 counted from those sites, so the chip's bumps must stand on the same grid,
 and any drop above them belongs to the chip. The analysis takes 3.0 mW for
@@ -272,42 +271,38 @@ are never committed.
 8. Items not met
 ================
 
-The table lists every target that run 13 missed, at SS with 5% OCV unless a
-corner is named. Two of them fall on the chip's side of the lane ports. Until
-they are closed, the lane inputs must arrive within 186 ps of the reference
-arrival instead of 375 ps, and the host lane inputs must be held for 8 ps
-after it instead of 0.
+The table lists every target that run 15 missed, at SS with 5% OCV unless a
+corner is named. One of them falls on the chip's side of a port: until it is
+closed, ``net_req_ready`` reaches the pin 39.3 ps later than its budget
+allows, so the chip has 295 ps of the cycle after it instead of 335 ps.
 
-.. table:: Items not met (run 13)
+.. table:: Items not met (run 15)
 
    ==============================  ===============  ==========================================
-   Item                            Limit            Run 13
+   Item                            Limit            Run 15
    ==============================  ===============  ==========================================
-   setup, shard                    0                -182.0 ps (954 endpoints), -9.1 ps at TT,
-                                                    on write data to the SRAM rows
-   setup, top                      0                -188.8 ps (59 endpoints) on the lane inputs
-   hold, shard                     0                -47.9 ps, -28.2 ps at FF, on scan paths
-                                                    inside the shard
-   hold, top                       0                -2.1 ps, -7.9 ps at FF, on host lane
-                                                    inputs
-   flat timing, both levels        0                setup -182.0 ps; hold -42.6 ps,
-                                                    -28.2 ps at FF
-   cross-boundary hold             0                -1.2 ps at FF (top to ``u_shard2``)
-   core_clk skew                   100 ps           165.9 ps, 111.2 ps at FF
-   core_clk insertion              600 ps           629.9 ps
-   port-register skew              41.65 ps         shard 42.2 ps; top 47.1 ps, 49.4 ps at FF
-   clock-pin slew, top             60 ps            190.3 ps at TT on lane port registers
-   slew                            320 ps           shard 169 pins, worst 452.7 ps; top 18
-                                                    pins, worst 489.2 ps
-   static IR drop, top             2.0%             VDD 4.23%, VSS 7.42% at the bump sites
-   idle power                      15% of full      15.04% (10.61 of 70.58 mW)
+   setup, shard                    0                -22.6 ps (32 endpoints), write-buffer
+                                                    rows into the S3 forwarding line
+   setup, top                      0                -87.3 ps (329 endpoints) into registers
+                                                    at the die edge; -39.3 ps on the output
+                                                    ``net_req_ready``
+   hold, top                       0                -7.2 ps at TT, -21.0 ps at FF, one host
+                                                    lane path
+   flat timing, both levels        0                setup -87.3 ps; hold -12.0 ps,
+                                                    -21.0 ps at FF
+   cross-boundary hold             0                -12.0 ps (``u_shard3`` to the top),
+                                                    -2.0 ps at FF (top to ``u_shard1``)
+   core_clk skew                   100 ps           199.2 ps, 103.0 ps at FF
+   core_clk insertion              600 ps           690.5 ps
+   clock-pin slew                  60 ps at TT      shard 75.4 ps (25 pins), top 160.1 ps
+                                                    (189 pins)
+   slew                            320 ps           shard 7 pins at FF, worst 368.4 ps; top
+                                                    27 pins, worst 420.4 ps
+   static IR drop, top             2.0%             VSS 2.06% at the bump sites
+   idle power                      15% of full      15.96% (11.89 of 74.49 mW)
                                    load
-   routing, shard                  no marker        26 markers where pin wires meet the first
-                                                    row's VSS rail
-   DRC                             no marker        shard 4, top 22, at the shards' pins
-   LVS                             no short         shard 1, top 6, at the shards' pins
-   sign-off                        PASS             shard OPEN, top FAIL
+   sign-off                        PASS             shard FAIL, top FAIL
    ==============================  ===============  ==========================================
 
-The hand-off views of run 13 are those of this layout. Timing, drop and
+The hand-off views of run 15 are those of this layout. Timing, drop and
 layout figures will change with the next build.

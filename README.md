@@ -12,44 +12,47 @@ AXI4-Lite. The block is built in ASAP7 at 1.2 GHz (833 ps).
 
 ![Routed top level: four shard partitions in a row, the strip with lanes, crossbars and reorder-buffer register files below](doc/images/ctu_top_final.png)
 
-The picture is the routed top of run 13 (macros grey, standard cells blue).
+The picture is the routed top of run 15 (macros grey, standard cells blue).
 
 ## Targets and results
 
-Figures marked 14a come from the shard of run 14 (runs/14_shard_closure.rst):
-its layout was built at commit f924ad2 and signed off there with the
-sign-off command, but not through `make signoff`, and the project's own
-checks were not run on it. All other figures come from run 13
-(runs/13_clean_checkout.rst): `make signoff` in a fresh clone at commit
-004aced, with the RTL of the freeze. The top of the current commit (lane
-port registers, power grid) has not been routed yet, so its figures are
-run 13's. Timing is extracted, with 5% OCV, at the corner named.
+The figures come from run 15 (runs/15_post_route_repair.rst), built at
+commit 5aff6d5 in build/: the shard from run 14a's detailed route through
+the new post-route repair, and the top from synthesis. The sign-off command
+ran on both levels with `--record`, and the project's own checks ran on
+the final databases, each as its own step of scripts/signoff.sh. No single
+`make signoff` invocation made these figures. Timing is extracted, with 5%
+OCV, at the corner named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, shard, setup | 833 ps | WNS -80.4 ps SS (629 endpoints), TT and FF met (14a) | `signoff` slack |
-| Core clock, top, setup | 833 ps | WNS -188.8 ps SS (59 endpoints), +6.8 ps TT, +74.3 ps FF | `signoff` slack |
-| Hold, shard | 0 | -26.7 ps SS, -24.6 ps FF (scan hops between write-buffer entries) (14a) | `signoff` slack |
-| Hold, top | 0 | -2.1 ps SS, -7.9 ps FF (host lane inputs) | `signoff` slack |
-| Flat timing, both levels | 0 | setup -182.0 ps SS, +69.9 ps FF; hold -42.6 ps SS, -28.2 ps FF | `make flat-timing` |
+| Core clock, shard, setup | 833 ps | WNS -22.6 ps SS (32 endpoints), +135.5 ps TT, +203.7 ps FF | `signoff` slack |
+| Core clock, top, setup | 833 ps | WNS -87.3 ps SS (329 endpoints), outputs -39.3 ps SS (2); +98.1 ps TT, +184.8 ps FF | `signoff` slack |
+| Hold, shard | 0 | met: +6.5 ps SS, +9.7 ps TT, +3.1 ps FF | `signoff` slack |
+| Hold, top | 0 | met at SS; -7.2 ps TT, -21.0 ps FF (3 endpoints, host lane) | `signoff` slack |
+| Flat timing, both levels | 0 | setup -87.3 ps SS, +139.0 ps FF; hold -12.0 ps SS, -21.0 ps FF | `make flat-timing` |
 | Request to result, no contention | at most 18 cycles | 16 cycles | bench run latency |
 | Lane throughput, uniform flows | at least 98% | 100% | bench run workload |
 | Both lanes on one shard | at least 98% | 100% | bench run one_shard |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff` mutants |
 | Mutants caught, shard | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff` mutants |
 | Coverage, lines and branches | 90% | top 100% and 99.5%, shard 100% and 98.7% | `signoff` coverage |
-| Shard utilization (plan's count) | 52% planned, 49% to 54% | 50.5% on the routed shard (4,493 of 8,890 um2) (14a, read from the final database; `make check-targets` not run) | own count |
-| Shard die area | 20,300 to 21,300 um2 | 20,504 um2, 111.19 x 184.41 um (14a) | `signoff` goals |
-| Channels between partitions | at most 12 um | 6.37 um | `make check-targets` |
-| Skew, every flop and SRAM pin of both levels | 100 ps | 165.9 ps SS, 111.2 ps FF; the 14a shard's own sinks span 58.3 ps SS and 52.1 ps FF at its tree stage (run 13: 107.6 and 91.6) | `make clock-report`, tree report |
-| Insertion delay | 600 ps core, 714 ps divided | 629.9 ps core, 597.0 ps axi_clk (SS) | `make clock-report` |
-| Hold buffers | under 10% of cell area | shard 2.55% after the tree stage (14a), top 2.94% | tree report, `make check-targets` |
-| SLVT share | at most 28% | shard 6.92%, top 1.81% of cells | `make check-targets` |
-| Static IR drop | 1.0% shard, 2.0% top | shard VDD 0.43%, VSS 0.34% (14a); top VDD 4.23%, VSS 7.42% at bump sites | `signoff` ir |
-| Idle power | at most 15% of full load | 15.04% (10.61 of 70.58 mW, standard cells at SS) | `make check-targets` |
+| Shard utilization (plan's count) | 52% planned, 49% to 54% | 51.4% (4,567 of 8,890 um2) | `make check-targets` |
+| Shard die area | 20,300 to 21,300 um2 | 20,504 um2, 111.19 x 184.41 um | `signoff` goals |
+| Channels between partitions | at most 12 um | 6.32 um | `make check-targets` |
+| Skew, every flop and SRAM pin of both levels | 100 ps | 199.2 ps SS, 103.0 ps FF (top's own sinks 565.8 to 690.5 ps, shards' 491.3 to 609.1 ps, SS) | `make clock-report` |
+| Insertion delay | 600 ps core, 714 ps divided | 690.5 ps core, 632.2 ps axi_clk (SS) | `make clock-report` |
+| Cross-boundary hold | 0 | -12.0 ps SS (shard 3 to the result crossbar), -2.0 ps FF | `make clock-report` |
+| Port-register skew | 41.65 ps | passes at both levels | `signoff` clocks |
+| Clock-pin slew | 60 ps at TT | shard 75.4 ps (25 pins), top 160.1 ps (189 pins) | `signoff` clocks |
+| Slew | 320 ps | shard 7 pins (worst 368.4 ps FF), top 27 pins (worst 420.4 ps SS) | `signoff` electrical |
+| Hold buffers | under 10% of cell area | shard 3.85%, top 3.49% | `make check-targets` |
+| SLVT share | at most 28% | shard 10.42%, top 3.76% of cells | `make check-targets` |
+| Static IR drop | 1.0% shard, 2.0% top | shard VDD 0.44%, VSS 0.34%; top VDD 1.64%, VSS 2.06% at bump sites | `signoff` ir |
+| Idle power | at most 15% of full load | 15.96% (11.89 of 74.49 mW, standard cells at SS) | `make check-targets` |
 | Scan shift through every chain | 4 a shard, 20 at the top | 4 of 4, 20 of 20 good | `make scan-sim-shard`, `scan-sim-top` |
-| Routing, DRC, LVS | no marker, no class beyond a stock block's, no short | shard clean (14a); top 0 markers, 22 DRC, 6 shorts | `signoff` routing, drc, lvs |
-| Sign-off | SIGNOFF PASS at both levels | shard FAIL (14a: 21 pass; fails slack, clock-pin slew, hand-off views and record; electrical open), top FAIL | `signoff run` |
+| Routing, DRC, LVS | no marker, no class beyond a stock block's, no short | clean at both levels (top DRC on the deck's 217 sampled windows) | `signoff` routing, drc, lvs |
+| Sign-off | SIGNOFF PASS at both levels | shard FAIL (25 pass; fails setup; clocks and slew open), top FAIL (22 pass; fails setup, output setup, hold at TT and FF, and the shard abstract it was routed with; IR, clock-pin slew, slew and levels open) | `signoff run` |
 
 ## Status
 
@@ -62,37 +65,38 @@ review table, the Python reference model and its tests, the two Murphi
 models (`make model`), the RTL of both levels, the self-checking
 testbench, constraints for modes func and shift at both levels, and the
 flow from synthesis to GDS at both levels (scan, clock tree, global and
-detailed route, the top's post-route repair, fill, extraction, views).
-`make signoff` has run in a fresh clone through both layouts, both
-sign-off runs and the project's own checks (run 13). It took two
-invocations, since the first stopped at the top's clock tree, and the
-second continued from the first one's checkpoints. At both levels the
-design, structure, equivalence, RTL match, bench, gate-level, coverage,
-mutant, crossing, power and grid checks pass, and the top's routing and
-macro checks pass. Scan shift through all 24 chains and the four-state
-reset run pass.
+detailed route, post-route repair at both levels, fill, extraction,
+views). At both levels the design, structure, equivalence, RTL match,
+bench, gate-level, coverage, mutant, crossing, power, grid and routing
+checks pass in run 15, and DRC and LVS find nothing at either level (the
+top's runs failed only on run 13's pending rows, now removed). The shard's
+hold, IR drop and outline goal and both levels' port-register skew pass.
 The hand-off views with their manifest (`make handoff`) and the clock,
-hold and power report (`make clock-hold-report`) are written, and both
-were tried on run 13's databases.
+hold and power report (`make clock-hold-report`) are those of run 15.
 
-Run 14 rebuilt the shard with the outline of the die-area goal, a pin
-strip without rows, a trimmed clock tree with scan chains in leaf order,
-a lower placement density and a write-data select that no longer waits for
-the read in S1. Its 14a layout routed clean in 34 minutes and passes
-routing, DRC, LVS, IR drop, port skew and the outline goal at sign-off.
-The top now has one port register per lane input, fixed at the die edge,
-and a denser M7 to M9 power grid; that top was taken to global route
-against 14a's views only.
+Run 15 added a post-route repair stage to the shard: on run 14a's clean
+route it took setup at SS from -80.4 to -22.6 ps and hold from -26.7 ps to
+met, with a clean reroute. The top's lane port registers, fixed beside
+their pins, now pass port-register skew, the top routes without shorts at
+the shards' pins, and the new M7 to M9 grid takes the top's IR drop from
+7.42% to 2.06% (VSS) at bump sites.
 
-Open: every item of signoff/pending. The shard misses setup (-80.4 ps SS,
-write data), hold on scan hops between write-buffer entries, clock-pin slew
-and slew, since it has no repair after routing. Run 14b, with the second
-write-data fix, had not finished detailed routing. The top's figures are
-still run 13's: setup and hold on the lane inputs, slew, port-register
-skew and clock-pin slew, IR drop at bump sites, and 22 DRC markers and 6
-shorts at the shards' pins. Across both levels skew, core insertion delay
-and idle power were over their limits in run 13. The hand-off views in
-handoff/ are run 13's. The design is not signed off.
+Open: every item of signoff/pending. The shard misses setup by 22.6 ps on
+32 forwarding paths, clock-pin slew on write-buffer leaves and slew on 7
+pins. The top misses setup on paths to the registers at the die edge,
+hold at TT and FF on one host-lane path, clock-pin slew on leaves under
+payload gates whose flops lie along the south edge, slew, and VSS drop by
+0.06 points, and it was routed against run 14a's shard abstract, whose
+obstruction edges the repair moved by up to 0.1 um. Across both levels
+skew (199.2 ps), core insertion (690.5 ps), cross-boundary hold (-12.0 ps)
+and idle power (15.96%) miss. The top's tree was balanced to a shard
+latency measured with the shard's weak clock-port driver model, about
+54 ps above the shard's latency inside the top
+(runs/15_post_route_repair.rst, section 4). The RTL change of commit
+4ff62a7, which takes the valid out of the shard's write-data select, was
+returned to run 14a's form because its route did not finish, and comes
+back with the next full run. No single `make signoff` invocation has
+built run 15. The design is not signed off.
 
 ## Using the repository
 
