@@ -293,7 +293,6 @@ commits named.
   placement).
 - The clock, hold and power report (``make clock-hold-report RUN=15``)
   finds the shard's 90 ps input hold budget short by up to 91.9 ps at FF
-  (``u_shard2``, ``req_data[56]``): the top's paths into the shards hold
-  only because the shards' own input paths carry delay of their own, and
-  the flat cross-boundary hold is -2.0 ps at FF. The root-gate enables meet
+  (``u_shard2``, ``req_data[56]``), while the flat hold from the top into
+  the shards is -2.0 ps at FF. The two figures were not reconciled. The root-gate enables meet
   setup by 18.5 ps and the divider gate's by 2.9 ps at SS.
