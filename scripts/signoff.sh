@@ -40,7 +40,8 @@ run=${RUN:-$(git rev-parse --short HEAD)}
 step shard_layout make shard-gds shard-views
 [ -f build/ctu_shard/final.gds ] || { echo "no shard GDS, stopping"; exit 1; }
 ( step shard_handoff make handoff-shard RUN="$run"
-  step shard_signoff signoff run signoff/ctu_shard.toml
+  step shard_signoff signoff run signoff/ctu_shard.toml --record
+  step shard_release signoff run signoff/ctu_shard.toml --release --out build/signoff/ctu_shard_release
   step scan_shard    make scan-sim-shard ) &
 step top_layout make top-gds
 wait
@@ -49,7 +50,8 @@ wait
 # Top sign-off beside the own checks of what the command does not measure.
 # The target check reads the clock report.
 ( step top_handoff make handoff RUN="$run"
-  step top_signoff signoff run signoff/ctu_top.toml ) &
+  step top_signoff signoff run signoff/ctu_top.toml --record ) &
+step top_release signoff run signoff/ctu_top.toml --release --out build/signoff/ctu_top_release &
 ( step clock_report make clock-report
   step targets      make check-targets ) &
 step scan_top      make scan-sim-top
@@ -62,7 +64,8 @@ wait
 # The clock, hold and power report reads both sign-off runs.
 step clock_hold_report make clock-hold-report RUN="$run"
 
-names=(shard_layout top_layout shard_handoff shard_signoff scan_shard top_handoff top_signoff scan_top scan_faults
+names=(shard_layout top_layout shard_handoff shard_signoff shard_release scan_shard top_handoff top_signoff top_release
+       scan_top scan_faults
        xcheck xcheck_faults flat_timing clock_report targets clock_hold_report)
 passed=0
 failures=()
