@@ -120,7 +120,7 @@ top-eco:   $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds:   $(TOP_BUILD)/final.gds
 
-TOP_ROUTER := openroad -exit -no_init -threads 8
+TOP_ROUTER := openroad -exit -no_init -threads 12
 
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/grt.odb flow/top/route.tcl $(TOP_TCL)
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
