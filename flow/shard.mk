@@ -44,7 +44,7 @@ $(SHARD_BUILD)/floorplan.inputs: $(SHARD_BUILD)/synth.v flow/shard/floorplan.tcl
 $(SHARD_BUILD)/pdn.inputs:       $(SHARD_BUILD)/floorplan.odb flow/shard/pdn.tcl flow/common.tcl
 $(SHARD_BUILD)/scan.inputs:      $(SHARD_BUILD)/pdn.odb flow/shard/scan.tcl flow/common.tcl
 $(SHARD_BUILD)/place.inputs:     $(SHARD_BUILD)/scan.odb flow/shard/place.tcl flow/common.tcl flow/checks.tcl constraints/ctu_shard_func.sdc
-$(SHARD_BUILD)/views.inputs:     $(SHARD_BUILD)/$(VIEW_STAGE).odb flow/shard/views.tcl flow/common.tcl constraints/ctu_shard_func.sdc
+$(SHARD_BUILD)/views.inputs:     $(SHARD_BUILD)/$(VIEW_STAGE).odb flow/shard/views.tcl flow/common.tcl flow/clock_arrival.tcl constraints/ctu_shard_func.sdc
 
 # --------------------------------------------------------------------------
 # Stages
@@ -64,6 +64,7 @@ $(SHARD_BUILD)/views/ctu_shard_%.lib: $(SHARD_BUILD)/views.inputs
 	CORNER=$* $(SHARD_OPENROAD) -log $(SHARD_BUILD)/views_$*.log flow/shard/views.tcl > /dev/null
 
 $(SHARD_BUILD)/views/ctu_shard.lef: $(SHARD_BUILD)/views/ctu_shard_SS.lib
+$(SHARD_BUILD)/views/ctu_shard_clock_SS.rpt: $(SHARD_BUILD)/views/ctu_shard_SS.lib
 
 # --------------------------------------------------------------------------
 # Floorplan and scan check

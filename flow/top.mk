@@ -87,9 +87,9 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
 export SHARD_LIB_FF ?= $(TOP_SHARD_VIEWS)/ctu_shard_FF.lib
 
 # The top's flops are balanced to the shard pin latency plus the mean delay
-# from the shard's clock pin to its flops at SS, taken from the shard's
-# clock report unless given on the command line.
-TOP_SHARD_CLOCKS   ?= build/ctu_shard/cts_timing.rpt
+# from the shard's clock pin to its flops and SRAMs at SS, as the shard's
+# views measure it on the extracted shard, unless given on the command line.
+TOP_SHARD_CLOCKS   ?= $(TOP_SHARD_VIEWS)/ctu_shard_clock_SS.rpt
 SHARD_INSERTION_PS ?= $(shell awk '$$1 == "insertion" && $$2 == "SS" && $$3 == "all" { print $$11 }' $(TOP_SHARD_CLOCKS) 2>/dev/null)
 
 .PHONY: top-cts top-grt

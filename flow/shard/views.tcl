@@ -24,6 +24,7 @@ if {$stage eq "final"} {
 }
 
 file mkdir $build/views
+
 write_timing_model -library_name ctu_shard_$corner -cell_name ctu_shard $build/views/ctu_shard_$corner.lib
 # The abstract covers each occupied layer with one obstruction from the
 # lowest shape, and the shard's routing blockage reaches the die edge, so
@@ -56,3 +57,22 @@ if {$corner eq "SS"} {
     puts -nonewline $file [join $lines \n]
     close $file
 }
+
+# Clock latency inside the shard, from an ideal clock pin
+# The top balances its own flops to the latency at each shard pin plus
+# this mean. It is taken here and not in the tree stage, because that stage
+# drives clk from a BUFx2 and estimates the wires, which read about 50 ps
+# later than the shard is clocked inside the top. It is taken after the
+# timing model, because the search for it moved the model's clock-to-output
+# arcs by up to 28 ps when taken before.
+source [file dirname [info script]]/../clock_arrival.tcl
+set times {}
+dict for {pin scenes} [dict get [::clock_arrival::latencies] core_clk] {
+    lappend times [expr {[lindex [dict values $scenes] 0] * 1e12}]
+}
+set low  [tcl::mathfunc::min {*}$times]
+set high [tcl::mathfunc::max {*}$times]
+set file [open $build/views/ctu_shard_clock_$corner.rpt w]
+puts $file [format "insertion %-2s %-5s  pins %5d  min %6.1f  max %6.1f  mean %6.1f  spread %5.1f ps" \
+    $corner all [llength $times] $low $high [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {$high - $low}]]
+close $file
