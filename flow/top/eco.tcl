@@ -133,18 +133,28 @@ lappend summary [eco_summary "hold repaired:"]
 
 # Cells that kept their master and place are locked, so that only new and
 # resized cells move.
+# A lane port register that repair resized grows over its locked
+# neighbours (DPL-0033 in one run), so it is legalised with the new cells
+# and fixed again afterwards.
 set held {}
+set refixed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_inst $name]} continue
     lassign [dict get $before_inst $name] location master status
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $status eq "PLACED"} {
+    set same [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
+    if {$same && $status eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
+    } elseif {!$same && $status eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend refixed $inst
     }
 }
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
+foreach inst $refixed { $inst setPlacementStatus FIRM }
+puts "resized port registers legalised: [llength $refixed]"
 check_placement -verbose
 
 # --------------------------------------------------------------------------
