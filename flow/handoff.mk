@@ -59,7 +59,7 @@ handoff: handoff-shard handoff-top
 
 # The committed views are refreshed from a hand-off and committed with the
 # record of the run that made them.
-handoff-update: $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED))
+handoff-update: $(addprefix $(HANDOFF)/,$(HANDOFF_COMMITTED)) $(HANDOFF)/MANIFEST.txt
 	mkdir -p handoff
 	cp $^ handoff/
 

@@ -63,6 +63,8 @@ def main():
     lines = [
         "# MANIFEST  Cutbank-CTU hand-off views",
         "#",
+        "# Written by scripts/handoff_manifest.py (make handoff).",
+        "#",
         f"# run     {args.run}",
         f"# commit  {args.commit}",
         f"# build   {args.build}",
