@@ -159,8 +159,13 @@ every port.
 
 Inputs are modelled as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded
 with 5 fF, in both modes. The shard's own budgets (400 ps each way, and
-inputs at least 90 ps after its mean clock arrival) are met by the strip
-registers below it and concern the chip only through the top's views.
+inputs at least 90 ps after its mean clock arrival) concern the chip only
+through the top's views. The strip registers below each shard meet the
+400 ps, but at FF they deliver the shard's inputs at about its mean clock
+arrival instead of 90 ps after it, because the top repairs hold against
+the shard's timing views, which hold the shard's own requirement and not
+the budget. Hold into the shards is therefore judged by flat timing (see
+the items not met below).
 ``handoff/ctu_top_pins.txt`` lists the clock, budget, driver and load of every
 pin.
 
