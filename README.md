@@ -12,25 +12,33 @@ AXI4-Lite. The block is built in ASAP7 at 1.2 GHz (833 ps).
 
 ![Routed top level: four shard partitions in a row, the strip with lanes, crossbars and reorder-buffer register files below](doc/images/ctu_top_final.png)
 
-The picture is the routed top of run 15 (macros grey, standard cells blue).
+The picture is the routed top of run 16, the release run (macros grey,
+standard cells blue).
+
+## Release 1.0
+
+Release 1.0 is built by `make signoff` from this checkout. Its figures come
+from run 16 (runs/16_release.rst): `make signoff` in a fresh clone of commit
+7dfb4b3 with no `build/` folder, which stopped in the top's post-route
+repair, and a second `make signoff` in that clone at commit cf97f41 (the
+repair's legalisation fix), which found everything up to the top's detailed
+route current and ran to its end. The later commits change records,
+documents, the pending list and the committed views only. Timing is
+extracted, with 5% OCV, at the corner named.
+
+The design is not signed off. The sign-off command gives SIGNOFF OPEN at the
+shard and SIGNOFF FAIL at the top, and the release bars fail at both levels
+on the open items below.
 
 ## Targets and results
 
-The figures come from run 15 (runs/15_post_route_repair.rst), built at
-commit 5aff6d5 in build/: the shard from run 14a's detailed route through
-the new post-route repair, and the top from synthesis. The sign-off command
-ran on both levels with `--record`, and the project's own checks ran on
-the final databases, each as its own step of scripts/signoff.sh. No single
-`make signoff` invocation made these figures. Timing is extracted, with 5%
-OCV, at the corner named.
-
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured (run 16) | Source |
 |---|---|---|---|
 | Core clock, shard, setup | 833 ps | WNS -22.6 ps SS (32 endpoints), +135.5 ps TT, +203.7 ps FF | `signoff` slack |
-| Core clock, top, setup | 833 ps | WNS -87.3 ps SS (329 endpoints), outputs -39.3 ps SS (2); +98.1 ps TT, +184.8 ps FF | `signoff` slack |
+| Core clock, top, setup | 833 ps | WNS -78.5 ps SS (237 endpoints); outputs met (+6.1 ps SS); +96.8 ps TT, +168.9 ps FF | `signoff` slack |
 | Hold, shard | 0 | met: +6.5 ps SS, +9.7 ps TT, +3.1 ps FF | `signoff` slack |
-| Hold, top | 0 | met at SS; -7.2 ps TT, -21.0 ps FF (3 endpoints, host lane) | `signoff` slack |
-| Flat timing, both levels | 0 | setup -87.3 ps SS, +139.0 ps FF; hold -12.0 ps SS, -21.0 ps FF | `make flat-timing` |
+| Hold, top | 0 | met at SS (+8.6 ps); -4.8 ps TT, -25.6 ps FF (5 endpoints, `scan_in` into shard 3) | `signoff` slack |
+| Flat timing, both levels | 0 | setup -78.5 ps SS, +138.8 ps FF; hold +8.6 ps SS, -20.3 ps FF | `make flat-timing` |
 | Request to result, no contention | at most 18 cycles | 16 cycles | bench run latency |
 | Lane throughput, uniform flows | at least 98% | 100% | bench run workload |
 | Both lanes on one shard | at least 98% | 100% | bench run one_shard |
@@ -39,26 +47,27 @@ OCV, at the corner named.
 | Coverage, lines and branches | 90% | top 100% and 99.5%, shard 100% and 98.7% | `signoff` coverage |
 | Shard utilization (plan's count) | 52% planned, 49% to 54% | 51.4% (4,567 of 8,890 um2) | `make check-targets` |
 | Shard die area | 20,300 to 21,300 um2 | 20,504 um2, 111.19 x 184.41 um | `signoff` goals |
+| Top die area | at most 110,000 um2 | 105,572 um2, 467.154 x 225.990 um | `signoff` goals |
 | Channels between partitions | at most 12 um | 6.32 um | `make check-targets` |
-| Skew, every flop and SRAM pin of both levels | 100 ps | 199.2 ps SS, 103.0 ps FF (top's own sinks 565.8 to 690.5 ps, shards' 491.3 to 609.1 ps, SS) | `make clock-report` |
-| Insertion delay | 600 ps core, 714 ps divided | 690.5 ps core, 632.2 ps axi_clk (SS) | `make clock-report` |
-| Cross-boundary hold | 0 | -12.0 ps SS (shard 3 to the result crossbar), -2.0 ps FF | `make clock-report` |
+| Skew, every flop and SRAM pin of both levels | 100 ps | 144.7 ps SS, 112.8 ps FF (top's own sinks 504.9 to 614.1 ps, shards' 469.5 to 613.4 ps, SS) | `make clock-report` |
+| Insertion delay | 600 ps core, 714 ps divided | 614.1 ps core, 571.9 ps axi_clk (SS) | `make clock-report` |
+| Cross-boundary hold | 0 | met at SS (+15.4 ps), -20.3 ps FF (top into shard 2) | `make clock-report` |
 | Port-register skew | 41.65 ps | passes at both levels | `signoff` clocks |
-| Clock-pin slew | 60 ps at TT | shard 75.4 ps (25 pins), top 160.1 ps (189 pins) | `signoff` clocks |
-| Slew | 320 ps | shard 7 pins (worst 368.4 ps FF), top 27 pins (worst 420.4 ps SS) | `signoff` electrical |
-| Hold buffers | under 10% of cell area | shard 3.85%, top 3.49% | `make check-targets` |
-| SLVT share | at most 28% | shard 10.42%, top 3.76% of cells | `make check-targets` |
-| Static IR drop | 1.0% shard, 2.0% top | shard VDD 0.44%, VSS 0.34%; top VDD 1.64%, VSS 2.06% at bump sites | `signoff` ir |
-| Idle power | at most 15% of full load | 15.96% (11.89 of 74.49 mW, standard cells at SS) | `make check-targets` |
+| Clock-pin slew | 60 ps at TT | shard 75.4 ps (25 pins), top 166.5 ps (211 pins) | `signoff` clocks |
+| Slew | 320 ps | shard 7 pins (worst 368.4 ps FF), top 68 pins at SS (worst 365.9 ps FF) | `signoff` electrical |
+| Hold buffers | under 10% of cell area | shard 3.85%, top 3.72% | `make check-targets` |
+| SLVT share | at most 28% | shard 10.42%, top 3.24% of cells | `make check-targets` |
+| Static IR drop | 1.0% shard, 2.0% top | shard VDD 0.44%, VSS 0.34%; top VDD 1.65%, VSS 1.78% at bump sites | `signoff` ir |
+| Idle power | at most 15% of full load | 15.99% (11.91 of 74.48 mW, standard cells at SS) | `make check-targets` |
 | Scan shift through every chain | 4 a shard, 20 at the top | 4 of 4, 20 of 20 good | `make scan-sim-shard`, `scan-sim-top` |
-| Routing, DRC, LVS | no marker, no class beyond a stock block's, no short | clean at both levels (top DRC on the deck's 217 sampled windows) | `signoff` routing, drc, lvs |
-| Sign-off | SIGNOFF PASS at both levels | shard FAIL (25 pass; fails setup; clocks and slew open), top FAIL (22 pass; fails setup, output setup, hold at TT and FF, and the shard abstract it was routed with; IR, clock-pin slew, slew and levels open) | `signoff run` |
+| Routing, DRC, LVS | no marker, no class beyond a stock block's, no short | clean at both levels (DRC on the deck's sampled windows) | `signoff` routing, drc, lvs |
+| Sign-off | SIGNOFF PASS at both levels | shard OPEN (25 pass; setup, clock-pin slew and slew open), top FAIL in the run (23 pass; see Status) | `signoff run` |
 
 ## Status
 
-RTL freeze is declared at commit 948cfef. Later RTL changes need a reason
-from a report, a review or a failing test, given in their commit and run
-record.
+RTL freeze is declared at commit 948cfef, and the RTL of run 16 is that of
+commit 30e44ed. Later RTL changes need a reason from a report, a review or
+a failing test, given in their commit and run record.
 
 Closed: the interface datasheet and implementation plan (doc/), the plan
 review table, the Python reference model and its tests, the two Murphi
@@ -67,36 +76,45 @@ testbench, constraints for modes func and shift at both levels, and the
 flow from synthesis to GDS at both levels (scan, clock tree, global and
 detailed route, post-route repair at both levels, fill, extraction,
 views). At both levels the design, structure, equivalence, RTL match,
-bench, gate-level, coverage, mutant, crossing, power, grid and routing
-checks pass in run 15, and DRC and LVS find nothing at either level (the
-top's runs failed only on run 13's pending rows, now removed). The shard's
-hold, IR drop and outline goal and both levels' port-register skew pass.
-The hand-off views with their manifest (`make handoff`) and the clock,
-hold and power report (`make clock-hold-report`) are those of run 15.
+bench, gate-level, coverage, mutant, crossing, power, grid, routing, DRC
+and LVS checks pass in run 16. The shard's hold, IR drop and outline goal,
+the top's IR drop, output timing and die area, and both levels'
+port-register skew pass. The hand-off views with their manifest
+(handoff/MANIFEST.txt, `make handoff`) and the clock, hold and power report
+(doc/clock_hold_report.rst) are those of run 16. The shard rebuilt from a
+clean checkout equals run 15's by its hand-off views and sign-off figures.
 
-Run 15 added a post-route repair stage to the shard: on run 14a's clean
-route it took setup at SS from -80.4 to -22.6 ps and hold from -26.7 ps to
-met, with a clean reroute. The top's lane port registers, fixed beside
-their pins, now pass port-register skew, the top routes without shorts at
-the shards' pins, and the new M7 to M9 grid takes the top's IR drop from
-7.42% to 2.06% (VSS) at bump sites.
+The top's run in `make signoff` failed on three items besides the open
+ones: two pending rows with nothing left under them (output setup and IR
+drop, which now pass) and the committed top views, which were run 15's.
+Those rows were removed and the views replaced from run 16.
 
-Open: every item of signoff/pending. The shard misses setup by 22.6 ps on
-32 forwarding paths, clock-pin slew on write-buffer leaves and slew on 7
-pins. The top misses setup on paths to the registers at the die edge,
-hold at TT and FF on one host-lane path, clock-pin slew on leaves under
-payload gates whose flops lie along the south edge, slew, and VSS drop by
-0.06 points, and it was routed against run 14a's shard abstract, whose
-obstruction edges the repair moved by up to 0.1 um. Across both levels
-skew (199.2 ps), core insertion (690.5 ps), cross-boundary hold (-12.0 ps)
-and idle power (15.96%) miss. The top's tree was balanced to a shard
-latency measured with the shard's weak clock-port driver model, about
-54 ps above the shard's latency inside the top
-(runs/15_post_route_repair.rst, section 4). The RTL change of commit
-4ff62a7, which takes the valid out of the shard's write-data select, was
-returned to run 14a's form because its route did not finish, and comes
-back with the next full run. No single `make signoff` invocation has
-built run 15. The design is not signed off.
+Open, each with its figure in signoff/pending and its cause in the run
+records. These are the misses that the release goes on with:
+
+- Shard setup, -22.6 ps on 32 write-buffer paths into the S3 forwarding
+  line, after three attempts (runs 13, 14a and 15, the last a post-route
+  repair). The RTL change of commit 4ff62a7, which takes the valid out of
+  the write-data select, did not route (run 14b).
+- Top setup, -78.5 ps into the lane port registers fixed at the die edge
+  and into the output registers, and top hold at TT and FF on the
+  `scan_in` ports into shard 3's scan inputs.
+- Skew (144.7 ps) and insertion (614.1 ps) across both levels. Inside the
+  shard the sinks spread about 100 ps because the tree is trimmed on
+  placement estimates and the routed leaf nets come out up to 60 ps later
+  (runs/16_release.rst, section 5). Runs 13 to 16 each changed the trees.
+- Clock-pin slew on the top's leaves under payload gates whose flops
+  spread up to 290 um, and on the shard's write-buffer leaves. Cloning the
+  payload gates by location halved the top's own spread at the tree stage
+  but lost 34 ps of setup at global route, and was not kept (section 6).
+- Slew on 7 shard pins and 68 top pins.
+- Cross-boundary hold at FF (-20.3 ps). The top delivers the shard's
+  inputs at about the shard's mean clock arrival at FF, not the 90 ps
+  after it that the shard's own budget assumes.
+- Idle power, 15.99% against 15%. About half of the idle power is the
+  top's ungated tree, most of it the trim's delay chains ahead of the
+  payload gates (section 7).
+- The shard's sign-off is not PASS, so the top's `levels` item is open.
 
 ## Using the repository
 
