@@ -289,4 +289,6 @@ the README.
   on a bad input.
 - The top tree trial (section 6) and the balance change were judged at the
   tree stage and global route only, on run 15's placed top.
+- The top's global route left 37 gcells over (run 15: none) before a
+  clean detailed route; the cause was not traced.
 - Every item of signoff/pending stays open, each with its figure.

@@ -45,12 +45,17 @@ final in run 10), macros excluded.
    14    ctu_top    f924ad2     global rte   -106.0     -20,484    -25.7 FF  n/m    n/m     n/m
    15    ctu_shard  30e44ed     GDS          -22.6      -278.1     +3.1 FF   60     0       4,488
    15    ctu_top    30e44ed     GDS          -87.3      -6,417     -21.0 FF  0      0       9,735
+   16    ctu_shard  30e44ed     GDS          -22.6      -278.1     +3.1 FF   60     0       4,488
+   16    ctu_top    30e44ed     GDS          -78.5      -7,491     -25.6 FF  37     0       9,761
    ====  =========  ==========  ===========  =========  =========  ========  =====  ======  ==========
 
 Run 14a's and run 15's figures are the sign-off command's, run 14b's and
 run 14's top are routed estimates after global routing, and run 14b's area
 is that after the tree. Run 15's shard is run 14a's detailed route with
-the post-route repair, so its overflow is run 14a's. The top of run 14 used run 14a's views and a tree variant that
+the post-route repair, so its overflow is run 14a's. Run 16 is the release
+run from a clean checkout; its shard equals run 15's, and its overflow is
+that of its own global route, which matched run 14a's. Run 16's top
+global route left 37 gcells over, and its detailed route ended clean. The top of run 14 used run 14a's views and a tree variant that
 was withdrawn (runs/14_shard_closure.rst, section 6).
 
 The column "RTL at" names the commit that holds the RTL of the run. The
