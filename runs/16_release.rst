@@ -94,7 +94,8 @@ and rebuilt the top from its post-route repair.
    flat_timing        FAIL    825 s    setup and hold, section 4
    clock_report       FAIL    449 s    skew and insertion
    targets            FAIL    996 s    skew, insertion, idle power
-   clock_hold_report  pass    see doc/clock_hold_report.rst
+   clock_hold_report  FAIL    894 s    stopped on the top's stale IR pending
+                                       row item; run again, see section 8
    =================  ======  =======  ==========================================
 
 The first invocation's stages took: shard synthesis to global route 8 min,
@@ -261,6 +262,12 @@ after it had judged slack; it was run again alone with
 ``-j 4 --out build/signoff/ctu_top_release2``, whose verdict is given in
 the README.
 
+The clock, hold and power report in ``make signoff`` stopped on the top's
+report, whose ``ir`` check held an item for the stale pending row
+(``pending/drop/*``) besides the two drop items. The generator now skips
+that item, and ``make clock-hold-report RUN=16`` was run again on the same
+build; doc/clock_hold_report.rst is its output.
+
 9. Commands
 ===========
 
@@ -276,6 +283,7 @@ the README.
    # at the commit with the new pending rows and views, on the same build
    signoff run signoff/ctu_top.toml --only slack,ir,rebuilt -j 2 --out build/signoff/top_after_rows
    signoff run signoff/ctu_shard.toml --only rebuilt --out build/signoff/shard_after_rows
+   make clock-hold-report RUN=16         # with the generator's fix
 
 10. Not run or open
 ===================

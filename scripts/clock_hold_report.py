@@ -441,6 +441,9 @@ def ir_drops(path, database):
         raise ReportError(f"{path}: the sign-off run read another database than {database}")
     rails = {}
     for item in items:
+        # The command's own check of the pending list is no drop figure.
+        if item.get("name", "").startswith("pending/"):
+            continue
         match = re.match(r"^drop/(\w+)$", item.get("name", ""))
         text = re.match(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (.+) \(([\d.]+), ([\d.]+)\)$",
                         item.get("text", ""))
