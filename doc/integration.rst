@@ -14,8 +14,8 @@ Cutbank-CTU interface datasheet, and the floorplan and clocking are those of
 the Cutbank-CTU implementation plan.
 
 The block is not signed off. Section 8 lists every item that is not met.
-Figures marked "run 15" come from the last build of both levels, at commit
-5aff6d5 (runs/15_post_route_repair.rst), and are replaced after each full
+Figures marked "run 16" come from the release build of both levels, at
+commit cf97f41 (runs/16_release.rst), and are replaced after each full
 build. The outline, pins and scan chains of that build are in ``handoff/``
 (section 7).
 
@@ -30,7 +30,7 @@ north edge has no pins.
 
 The outlines were measured from the final databases as follows.
 
-.. table:: Outlines (run 15)
+.. table:: Outlines (run 16)
 
    ==============  ======================  =====================================
    Level           Outline                 Placement
@@ -47,7 +47,7 @@ views were last built.
 
 The pins of the top are placed as listed below.
 
-.. table:: Pin edges of ctu_top (run 15)
+.. table:: Pin edges of ctu_top (run 16)
 
    ======  =====  =====  ===================================  ========================
    Edge    Layer  Count  Pins                                 Span
@@ -74,7 +74,7 @@ pin from outside the block only.
 =========
 
 The block has one clock input, ``clk``, at 833 ps, on the south edge at
-x = 206.508 um (run 15). The AXI4-Lite clock is made inside the block by a
+x = 206.508 um (run 16). The AXI4-Lite clock is made inside the block by a
 gate that passes every second ``clk`` pulse, so the chip supplies no second
 clock. Each rising edge of ``axi_clk`` is a rising edge of ``clk``, and the
 output ``axi_phase`` is high in each ``clk`` cycle that ends with one
@@ -91,16 +91,16 @@ The latency from ``clk`` to the block's clock pins was measured flat across
 both levels, with extracted parasitics and 5% OCV, as the midpoint of early
 and late arrival.
 
-.. table:: Clock latency from the clk pin (run 15)
+.. table:: Clock latency from the clk pin (run 16)
 
    =============================  =============  =============  ===========
    Sinks                          SS             FF             Sinks
    =============================  =============  =============  ===========
-   core_clk, top level            566 to 691 ps  338 to 438 ps  16,367
-   core_clk, inside the shards    491 to 609 ps  335 to 418 ps  24,644
-   core_clk, SRAM clock pins      491 to 614 ps  335 to 382 ps  36
-   axi_clk flops                  618 to 632 ps  349 to 357 ps  82
-   shard ``clk`` pins             224 to 243 ps  155 to 172 ps  4
+   core_clk, top level            505 to 614 ps  307 to 387 ps  16,367
+   core_clk, inside the shards    470 to 613 ps  314 to 420 ps  24,644
+   core_clk, SRAM clock pins      470 to 553 ps  314 to 372 ps  36
+   axi_clk flops                  558 to 572 ps  317 to 325 ps  82
+   shard ``clk`` pins             202 to 247 ps  134 to 174 ps  4
    =============================  =============  =============  ===========
 
 The Liberty models of the block already contain this latency, so the chip
@@ -184,7 +184,7 @@ top's own, and ``scan_in[4s+7:4s+4]`` and ``scan_out[4s+7:4s+4]`` pass
 through the four chains of shard s (Cutbank-CTU interface datasheet, section
 10). The chains were traced in the final databases as follows.
 
-.. table:: Scan chains (run 15)
+.. table:: Scan chains (run 16)
 
    ===========================  ===========================  ======  ==========
    Chains                       Flops                        Lock-   Inverting
@@ -209,14 +209,14 @@ end flops as last built.
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh,
 2 um wide on a 6 um pitch for each rail, the two rails interleaved, running
 from y = 1.341 to 224.649 um. The 78 ``VSS`` straps start at x = 2.728 um
-and the 77 ``VDD`` straps at x = 5.728 um (run 15). M8 and M9 carry only
+and the 77 ``VDD`` straps at x = 5.728 um (run 16). M8 and M9 carry only
 power over the whole block.
 
 The IR-drop analysis of the block feeds each rail at bump sites on a 50 um
 grid, the ``VDD`` grid starting half a pitch from the lower-left corner and
 the ``VSS`` grid a full pitch from it. A bump lands on the strap of its rail
 nearest its grid point and feeds it at points every 2 um along the 16 um
-under its pad, which gives 9 x 4 bumps a rail on the run-15 die. The block's
+under its pad, which gives 9 x 4 bumps a rail on the run-16 die. The block's
 static IR budget of 3% per rail (2.0% in the top and 1.0% in a shard) is
 counted from those sites, so the chip's bumps must stand on the same grid,
 and any drop above them belongs to the chip. The analysis takes 3.0 mW for
@@ -276,38 +276,34 @@ are never committed.
 8. Items not met
 ================
 
-The table lists every target that run 15 missed, at SS with 5% OCV unless a
-corner is named. One of them falls on the chip's side of a port: until it is
-closed, ``net_req_ready`` reaches the pin 39.3 ps later than its budget
-allows, so the chip has 295 ps of the cycle after it instead of 335 ps.
+The table lists every target that run 16 missed, at SS with 5% OCV unless a
+corner is named. None of them falls on the chip's side of a port: every
+port budget is met in run 16.
 
-.. table:: Items not met (run 15)
+.. table:: Items not met (run 16)
 
    ==============================  ===============  ==========================================
-   Item                            Limit            Run 15
+   Item                            Limit            Run 16
    ==============================  ===============  ==========================================
    setup, shard                    0                -22.6 ps (32 endpoints), write-buffer
                                                     rows into the S3 forwarding line
-   setup, top                      0                -87.3 ps (329 endpoints) into registers
-                                                    at the die edge; -39.3 ps on the output
-                                                    ``net_req_ready``
-   hold, top                       0                -7.2 ps at TT, -21.0 ps at FF, one host
-                                                    lane path
-   flat timing, both levels        0                setup -87.3 ps; hold -12.0 ps,
-                                                    -21.0 ps at FF
-   cross-boundary hold             0                -12.0 ps (``u_shard3`` to the top),
-                                                    -2.0 ps at FF (top to ``u_shard1``)
-   core_clk skew                   100 ps           199.2 ps, 103.0 ps at FF
-   core_clk insertion              600 ps           690.5 ps
-   clock-pin slew                  60 ps at TT      shard 75.4 ps (25 pins), top 160.1 ps
-                                                    (189 pins)
+   setup, top                      0                -78.5 ps (237 endpoints) into registers
+                                                    at the die edge
+   hold, top                       0                -4.8 ps at TT, -25.6 ps at FF, the
+                                                    ``scan_in`` ports into ``u_shard3``
+   flat timing, both levels        0                setup -78.5 ps; hold -20.3 ps at FF
+   cross-boundary hold             0                -20.3 ps at FF (top to ``u_shard2``),
+                                                    met at SS
+   core_clk skew                   100 ps           144.7 ps, 112.8 ps at FF
+   core_clk insertion              600 ps           614.1 ps
+   clock-pin slew                  60 ps at TT      shard 75.4 ps (25 pins), top 166.5 ps
+                                                    (211 pins)
    slew                            320 ps           shard 7 pins at FF, worst 368.4 ps; top
-                                                    27 pins, worst 420.4 ps
-   static IR drop, top             2.0%             VSS 2.06% at the bump sites
-   idle power                      15% of full      15.96% (11.89 of 74.49 mW)
+                                                    68 pins, worst 365.9 ps at FF
+   idle power                      15% of full      15.99% (11.91 of 74.48 mW)
                                    load
-   sign-off                        PASS             shard FAIL, top FAIL
+   sign-off                        PASS             shard OPEN, top FAIL
    ==============================  ===============  ==========================================
 
-The hand-off views of run 15 are those of this layout. Timing, drop and
+The hand-off views of run 16 are those of this layout. Timing, drop and
 layout figures will change with the next build.

@@ -157,6 +157,13 @@ Across both levels the clock report gives the figures below.
    idle power                            15.96%                  15.99%
    ====================================  ======================  ======================
 
+The shard clock pins no longer stand together: ``u_shard0`` and
+``u_shard1`` see 205.2 and 202.2 ps at SS, ``u_shard2`` and ``u_shard3``
+246.9 and 247.0 ps (run 15: 224.1 to 242.9 ps), so the east half of the
+trunk came out 45 ps later than the west on its routed wires, against
+equal pins at the tree stage. The shards' internal latency is 267.2 to
+366.4 ps (mean 318.0 ps) in every copy.
+
 The balance change took the top's sinks 61 ps earlier and the insertion
 76 ps down, and the SS skew now comes from the shards' own spread. At FF
 the top's sinks are early against the shards, the skew grew by 9.8 ps, and
