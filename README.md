@@ -102,7 +102,9 @@ records. These are the misses that the release goes on with:
 - Skew (144.7 ps) and insertion (614.1 ps) across both levels. Inside the
   shard the sinks spread about 100 ps because the tree is trimmed on
   placement estimates and the routed leaf nets come out up to 60 ps later
-  (runs/16_release.rst, section 5). Runs 13 to 16 each changed the trees.
+  (runs/16_release.rst, section 5), and the east half of the top's trunk
+  to the shard clock pins came out 45 ps later than the west on its routed
+  wires (section 4). Runs 13 to 16 each changed the trees.
 - Clock-pin slew on the top's leaves under payload gates whose flops
   spread up to 290 um, and on the shard's write-buffer leaves. Cloning the
   payload gates by location halved the top's own spread at the tree stage
