@@ -62,7 +62,7 @@ and "misses" that the covering run was made and the figure is not met.
      - high
      - Enable registers are on the balanced tree, and the enable path has about 550 ps.
      - clock report of the routed design
-     - passed for R5 (root-gate enables +18.5 ps SS, divider gate enable +2.9 ps SS, run 15); skew misses (199.2 ps SS, run 15)
+     - root-gate enables meet (+52.4 ps SS, run 16); the divider gate enable misses by 9.3 ps SS (run 16); skew misses (144.7 ps SS, run 16)
    * - R6
      - With an S6 write in every cycle, buffered entries never drain, and an early ready threshold cuts one-shard throughput to about 70%.
      - high

@@ -116,6 +116,10 @@ records. These are the misses that the release goes on with:
 - Idle power, 15.99% against 15%. About half of the idle power is the
   top's ungated tree, most of it the trim's delay chains ahead of the
   payload gates (section 7).
+- The divider gate's enable (from `axi_phase_reg`, launched at 574.3 ps,
+  into the gate at the root) misses setup by 9.3 ps at SS in the clock,
+  hold and power report (run 15: +2.9 ps). The root gates' enables meet
+  it by 52.4 ps or more.
 - The shard's sign-off is not PASS, so the top's `levels` item is open.
 
 ## Using the repository
