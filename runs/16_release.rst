@@ -308,8 +308,8 @@ build; doc/clock_hold_report.rst is its output.
   clean detailed route; the cause was not traced.
 - The clock, hold and power report finds the divider gate's enable
   short of setup by 9.3 ps at SS (``axi_phase_reg`` at 574.3 ps into the
-  gate at the root; run 15: +2.9 ps), as the top's flops moved while the
-  gate stays at the root. The report is not a step with a pending row, so
+  gate at the root; run 15: +2.9 ps); the cause was not traced. The
+  report is not a step with a pending row, so
   the miss stands here and in the README. The shard's 90 ps input hold
   budget is short by up to 103.4 ps at FF (``u_shard2``, ``req_data[89]``).
 - Every item of signoff/pending stays open, each with its figure.
