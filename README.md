@@ -28,7 +28,8 @@ extracted, with 5% OCV, at the corner named.
 
 The design is not signed off. The sign-off command gives SIGNOFF OPEN at the
 shard and SIGNOFF FAIL at the top, and the release bars fail at both levels
-on the open items below.
+on the open items below: the shard's release run gives SIGNOFF FAIL with
+26 checks passed, the top's with 24 (runs/16_release.rst, section 8).
 
 ## Targets and results
 
