@@ -266,7 +266,7 @@ slack, clocks and electrical failed, which are its open items. The top's
 was stopped by the kernel's out-of-memory killer (11 GB resident) while the
 top's own sign-off, the power simulation and the flat timing ran beside it,
 after it had judged slack; it was run again alone with
-``-j 4 --out build/signoff/ctu_top_release2`` (3,784 s). It gave SIGNOFF
+``-j 4 --out build/signoff/ctu_top_release2`` (3,831 s). It gave SIGNOFF
 FAIL with 24 checks passed and slack, clocks, electrical and levels
 failed, which are the top's open items, and ir and rebuilt, which it read
 before the stale IR row was removed and the views were replaced.
