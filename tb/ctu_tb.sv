@@ -161,7 +161,14 @@ module ctu_tb;
     drive_lanes();
   end
 
-  always @(negedge clk)
+  // The first edge ends a cycle without a falling edge, so that cycle is
+  // sampled once at 0.1 ns to give the first edge real port values.
+  bit first_sample = 1'b0;
+
+  initial
+    #(0.1) first_sample = 1'b1;
+
+  always @(negedge clk or posedge first_sample)
     sample_ports();
 
   // ==========================================================================
