@@ -71,9 +71,30 @@ proc read_kit {corner {macro_lefs {}} {macro_libs {}}} {
 # Wire parasitics for placement and global-route estimates
 # --------------------------------------------------------------------------
 
+# The kit's layer values come from other designs. Against the extracted
+# wires of run 19 at both levels, global-route estimates with them read
+# 28 ps (shard) and 33 ps (top) of setup too good on average over the
+# worst 1,500 endpoints, and the long nets' wire capacitance 15 to 20% low.
+# Scaled by 1.10 in resistance and 1.15 in capacitance, the same estimates
+# came within 4 ps of the extracted slack on average at both levels.
+set kit_rc_scale {1.10 1.15}
+
 proc set_kit_rc {} {
-    global kit_dir
+    global kit_dir kit_rc_scale
+    lassign $kit_rc_scale r_scale c_scale
+    set stream [open $kit_dir/setRC.tcl]
+    set text [read $stream]
+    close $stream
+    set layers [regexp -all -inline {set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} $text]
+    set wires  [regexp -all -inline {set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text]
+    if {[llength $layers] != 28 || [llength $wires] != 8} { error "unexpected layer values in $kit_dir/setRC.tcl" }
     source $kit_dir/setRC.tcl
+    foreach {line layer r c} $layers {
+        set_layer_rc -layer $layer -resistance [expr {$r * $r_scale}] -capacitance [expr {$c * $c_scale}]
+    }
+    foreach {line kind r c} $wires {
+        set_wire_rc -$kind -resistance [expr {$r * $r_scale}] -capacitance [expr {$c * $c_scale}]
+    }
 
     # The kit leaves M8 and M9 without resistance, which stops the
     # power-grid analysis. Values are those of the extraction rules.

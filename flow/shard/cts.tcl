@@ -144,6 +144,64 @@ foreach pin $sram_pins {
 }
 
 # --------------------------------------------------------------------------
+# Tall leaves split
+# --------------------------------------------------------------------------
+
+# Three write-buffer leaves came out 64 to 72 um tall with 23 to 27 flops
+# (run 19), and their far flops saw 75 ps of clock slew at TT against 60.
+# The trim keeps a leaf's pins together, so each leaf taller than 40 um is
+# split here into bands of equal flop count, each band on its own buffer
+# at its centre, fed from the leaf's own input.
+set leaf_height 40.0
+set split_leaves 0
+set split_buffers 0
+foreach driver [lmap leaf $leaves { lindex $leaf 0 }] {
+    set net [[$driver findITerm Y] getNet]
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        if {![string match SDFH* [[[$term getInst] getMaster] getName]]} { set sinks {}; break }
+        lassign [$term getAvgXY] found x y
+        lappend sinks [list [ord::dbu_to_microns $y] $x $term]
+    }
+    if {[llength $sinks] < 4} continue
+    set sinks  [lsort -real -index 0 $sinks]
+    set height [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+    if {$height <= $leaf_height} continue
+
+    set bands [expr {int(ceil($height / $leaf_height))}]
+    set size  [expr {int(ceil(double([llength $sinks]) / $bands))}]
+    set feed  [[$driver findITerm A] getNet]
+    for {set band 0} {$band < $bands} {incr band} {
+        set members [lrange $sinks [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]
+        if {![llength $members]} continue
+        set xs [lmap member $members { lindex $member 1 }]
+        set ys [lmap member $members { ord::microns_to_dbu [lindex $member 0] }]
+        set x  [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+        set y  [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        if {$band == 0} {
+            $driver setLocation $x $y
+            continue
+        }
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_band_$split_buffers]
+        set band_net [odb::dbNet_create $block clknet_band_$split_buffers]
+        $band_net setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $band_net
+        foreach member $members {
+            set term [lindex $member 2]
+            $term disconnect
+            $term connect $band_net
+        }
+        incr split_buffers
+    }
+    incr split_leaves
+}
+puts "leaves over $leaf_height um split: $split_leaves, with $split_buffers buffers"
+
+# --------------------------------------------------------------------------
 # Trim of the branches
 # --------------------------------------------------------------------------
 

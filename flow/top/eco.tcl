@@ -112,6 +112,17 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $port_buffers"
 
+# Nets that repair adds or changes get placement estimates. Without them
+# the resizer fell back on the wire-load model (EST-0027), which gives no
+# wire at all, and in run 19 a BUFx2 that it added drove 165 um of enable
+# net with 487 ps of slew after routing. The estimates are made after the
+# port buffers, whose new nets the extracted wires do not hold, and the
+# extracted wires are then read over them.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+    read_spef -corner $corner $top_build/route.spef
+}
+
 # --------------------------------------------------------------------------
 # Slew, setup and hold repair
 # --------------------------------------------------------------------------
@@ -139,10 +150,12 @@ lappend summary [eco_summary "hold repaired:"]
 # FF from shard_req_data[479] into u_shard2), and repair left scan_in ports
 # into u_shard3 short (RSZ-0064). Each shard input under the margin at FF
 # gets one delay cell a round in front of its pin, as long as its setup
-# slack at SS keeps room for the cell.
+# slack at SS keeps room for the cell. The new nets are estimated at once,
+# since a net without parasitics reads no wire at all.
 set pad_cell         HB1xp67_ASAP7_75t_R
 set pad_hold_margin  40
 set pad_setup_room   80
+set pad_cell_room    40
 set shard_inputs [get_pins -of_objects [get_cells u_shard*] -filter "direction == input"]
 set pad_index 0
 foreach inst [$block getInsts] {
@@ -157,10 +170,24 @@ for {set round 1} {$round <= 3} {incr round} {
                           -endpoint_path_count 1 -slack_max $pad_hold_margin -sort_by_slack] {
         lappend short [get_full_name [get_property $path_end endpoint]]
     }
+
+    # Repair also leaves a few of the top's own endpoints short where its
+    # buffer would break setup (RSZ-0064, run 19: u_host_lane.hold_data[78]
+    # at -7.0 ps), and one delay cell in front of the pin covers them.
+    # Such a pin needs room for the cell's own delay only.
+    set rooms {}
+    foreach pin $short { dict set rooms $pin $pad_setup_room }
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100 \
+                          -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+        set endpoint [get_property $path_end endpoint]
+        if {[get_property $endpoint is_port]} continue
+        set pin [get_full_name $endpoint]
+        if {![dict exists $rooms $pin]} { dict set rooms $pin $pad_cell_room }
+    }
     set pins {}
-    foreach pin $short {
+    dict for {pin room} $rooms {
         set setup [lindex [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1] 0]
-        if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < $pad_setup_room} continue
+        if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < $room} continue
         lappend pins $pin
     }
     if {![llength $pins]} break
@@ -176,6 +203,8 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$pad eq "NULL" || [[[$pad getInst] getMaster] getName] ne $pad_cell} { error "no delay cell in front of $pin" }
         [$pad getInst] rename hold$pad_index
         incr pad_index
+        est::estimate_parasitic_net [get_nets -of_objects [get_pins $pin]]
+        est::estimate_parasitic_net [get_nets -of_objects [get_pins hold[expr {$pad_index - 1}]/A]]
     }
     incr pads [llength $pins]
     lappend summary [eco_summary "shard inputs padded, round $round, [llength $pins] cells:"]
