@@ -14,9 +14,14 @@ if {![grt::have_routes]} { error "grt.odb holds no global route" }
 # Detailed route
 # --------------------------------------------------------------------------
 
+# In run 20 the router was down to 3 or 4 violations by its 25th pass, at
+# the corner where the SRAM rows meet, and passes 47 to 53 took 20 to over
+# 55 minutes each without clearing them. Thirty passes end there in about
+# an hour, and the post-route repair's reroute and sign-off take it from
+# there.
 set_routing_layers -signal M2-M6 -clock M4-M6
 detailed_route -output_drc $build/route_drc.rpt \
-    -droute_end_iter 64 -or_seed 1 -verbose 1
+    -droute_end_iter 30 -or_seed 1 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
 
 # --------------------------------------------------------------------------
