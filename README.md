@@ -34,6 +34,16 @@ figures below are run 19's. The clock and boundary classes improved on
 run 17, while the top's setup got worse and three top checks that passed
 in run 17 now fail (gate-level bench, routing, DRC).
 
+Run 20 (runs/20_wire_calibration.rst) was stopped before sign-off. It
+scales the kit's wire resistance and capacitance by 1.10 and 1.15 to match
+the extraction (commit 5ddd868), and a top built on run 19's shard views
+with it came out of detailed routing at -52.8 ps of setup (TNS -1,594 ps)
+against run 19's -107.8 ps (TNS -26,551 ps), before its post-route repair.
+The same commit makes the top's post-route repair estimate the nets that
+it adds, which it had timed with no wire, and splits the shard's tall
+clock leaves. The shard's detailed route did not converge in that run and
+is now capped at 30 passes (commit f476e6b).
+
 The design is not signed off. The sign-off command gives SIGNOFF OPEN at
 the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
 (22 passed), and the release bars fail at both levels.
@@ -69,7 +79,7 @@ the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
 | Idle power | at most 15% of full load | 15.93% (11.84 of 74.29 mW, standard cells at SS) | `make check-targets` |
 | Scan shift through every chain | 4 a shard, 20 at the top | 4 of 4, 20 of 20 good | `make scan-sim-shard`, `scan-sim-top` |
 | Routing, DRC, LVS | no marker, no class beyond a stock block's, no short | shard clean; top 4 router markers and 2 DRC markers (M4.S.2) at one place, LVS clean (DRC on the deck's sampled windows) | `signoff` routing, drc, lvs |
-| Gate-level bench, final netlists | every test from every start state | shard passes; top fails every test from random start state 3 (AXI ready high after AXI reset), passes from the other three | `signoff` gatesim |
+| Gate-level bench, final netlists | every test from every start state | shard passes; top passes from all four starts of the check with the bench of commit 05ce561 (run 19's netlist, `signoff run --only gatesim`); in the run itself it failed from start state 3 on a bench fault | `signoff` gatesim |
 | Sign-off | SIGNOFF PASS at both levels | shard OPEN (26 pass; setup, clock-pin slew and slew open); top FAIL in the run (22 pass), on the open items and on a stale pending row and views that were then brought to run 19 | `signoff run` |
 
 ## Status
@@ -102,23 +112,29 @@ records:
   line, after three attempts (runs 13, 14a and 15, the last a post-route
   repair). The RTL change of commit 4ff62a7, which takes the valid out of
   the write-data select, did not route (run 14b).
-- Top setup, -114.5 ps into the enable of a cloned payload gate, whose
-  enable net reaches every clone without a buffer (run 19, section 4.1),
-  and two outputs at -5.0 ps. Top hold, -7.0 ps at FF on one register
-  inside the host lane.
+- Top setup, -114.5 ps into the enable of a cloned payload gate, through
+  a buffer that the post-route repair added and timed with no wire
+  (runs/20_wire_calibration.rst, section 2.2), and two outputs at
+  -5.0 ps. Top hold, -7.0 ps at FF on one register inside the host lane.
+  The repair now estimates its new nets and pads such registers; a full
+  build with it has not reached sign-off.
 - Skew at SS, 110.3 ps. The shard's own sinks spread 100.6 ps at SS
   (views of run 19), because its tree is trimmed on placement estimates
   and the routed leaf nets come out up to 60 ps later
   (runs/16_release.rst, section 5). The top's own sinks span 54.2 ps.
   Two balances of the shard's leaves moved them but lost setup, and were
-  not kept (run 18).
+  not kept (run 18). In run 20's routed shard, 85 ps of the worst setup
+  path is this spread.
+- The shard's detailed route leaves 4 spacing violations where its SRAM
+  rows meet (run 20, section 3.1).
 - Clock-pin slew on three tall write-buffer leaves of the shard (run 19,
   section 4.3).
 - Slew on 7 shard pins and 65 top pins, most of the top's on the enables
   of the cloned gates.
-- The top's gate-level bench from random start state 3, and 4 router and
-  2 DRC markers on M4 at one place at the top (run 19, section 4.4).
-  Neither is traced.
+- 4 router and 2 DRC markers on M4 at one place at the top (run 19,
+  section 4.4), not traced. The gate-level failure from start state 3 was
+  the bench's own (runs/20_wire_calibration.rst, section 2.4) and is
+  fixed.
 - Idle power, 15.93% against 15%. About half of the idle power is the
   top's ungated tree, most of it the trim's delay chains ahead of the
   payload gates.
