@@ -19,7 +19,7 @@ built alone on the shard views of run 19 (which are run 17's, and those
 in the committed hand-off), as a trial of the top's changes. Its routed
 and extracted setup came out at -52.8 ps (TNS -1,594 ps) against -107.8 ps
 (TNS -26,551 ps) in run 19, within 8.5 ps of its own global-route
-estimate. TOP_FINAL_SENTENCE Neither level was taken to the sign-off
+estimate. Neither level was taken to the sign-off
 command in this run, so no verdict is given, and the figures of record
 stay run 19's.
 
@@ -189,7 +189,8 @@ the router on 8 threads instead of 12, while the shard ran.
    post-route repair estimate, after the cells      0.0 / -12.7                -12.9 / +8.0
    ===============================================  =========================  =========================
 
-TOP_FINAL_TABLE
+The trial's post-route repair was still rerouting when this record was
+written, so its routed result after repair is not given.
 
 4. Not run or open
 ==================
