@@ -86,7 +86,7 @@ and "misses" that the covering run was made and the figure is not met.
      - high
      - Output ``axi_phase``. The divider resets only with both resets. The ``s_axi_`` ports are timed against ``axi_clk``.
      - axi, resets, sign-off timing of ``s_axi_``
-     - bench passed on the RTL; ``axi_clk`` port-register skew passes in sign-off (run 19), and the top's worst setup misses are core-domain paths; the gate-level bench of run 19's top fails from random start state 3, with ``s_axi_awready`` high 2 and 3 ``axi_clk`` edges after AXI reset, not traced
+     - bench passed on the RTL; ``axi_clk`` port-register skew passes in sign-off (run 19), and the top's worst setup misses are core-domain paths; the gate-level bench of run 19's top failed from random start state 3 on a bench fault (the bench counted an ``axi_clk`` edge at the first clock edge from its own unset ``axi_phase`` sample), and with the bench corrected run 19's netlist passes from all four starts
    * - R10
      - The buffers, with a reset on every flop, put the top far above its 16,000-cell estimate.
      - high
