@@ -19,7 +19,9 @@ built alone on the shard views of run 19 (which are run 17's, and those
 in the committed hand-off), as a trial of the top's changes. Its routed
 and extracted setup came out at -52.8 ps (TNS -1,594 ps) against -107.8 ps
 (TNS -26,551 ps) in run 19, within 8.5 ps of its own global-route
-estimate. Neither level was taken to the sign-off
+estimate, and after its post-route repair the flow's own timing of the
+extracted top read -34.3 ps (TNS -203.8 ps) and -0.4 ps of hold at FF,
+against -114.5 ps and -9.3 ps for run 19 in the same report. Neither level was taken to the sign-off
 command in this run, so no verdict is given, and the figures of record
 stay run 19's.
 
@@ -189,8 +191,25 @@ the router on 8 threads instead of 12, while the shard ran.
    post-route repair estimate, after the cells      0.0 / -12.7                -12.9 / +8.0
    ===============================================  =========================  =========================
 
-The trial's post-route repair was still rerouting when this record was
-written, so its routed result after repair is not given.
+The post-route repair's full reroute ended with no violation (the stage
+took 5,588 s), and the filled database, extracted again and timed by the
+final stage's own STA against run 19's shard views, gave:
+
+.. code-block:: text
+
+   SS max  worst slack   -34.3  tns    -203.8
+   FF min  worst slack    -0.4  tns      -0.4
+   SS min  worst slack     7.3  tns       0.0
+   FF max  worst slack   172.5  tns       0.0
+
+against -114.5 ps (TNS -3,038.8 ps) and -9.3 ps in the same report of
+run 19. The worst paths run from ``u_request_xbar.queue_count[3][1]`` into
+the ``shard_req_data`` launch registers of shard 3 (-34.3 to -7.3 ps),
+then ``net_rsp_ready`` into ``net_result_reg`` (-8.2 ps); the one hold miss
+is ``u_result_xbar.station_reserved[1][3]`` to ``station_data[0][609]``
+(-0.4 ps at FF). The 283 delay cells at the shard inputs compare with
+1,661 in run 19. These are the flow's figures, not the sign-off
+command's, and skew, slew and power were not read.
 
 4. Not run or open
 ==================

@@ -53,7 +53,7 @@ final in run 10), macros excluded.
    19    ctu_shard  30e44ed     GDS          -22.6      -278.1     +3.1 FF   60     0       4,488
    19    ctu_top    30e44ed     GDS          -114.5     -3,013     -7.0 FF   0      2       9,819
    20    ctu_shard  30e44ed     detail rte   -87.5      -8,031.6   -42.0 FF  74     4       4,566
-   20    ctu_top    30e44ed     detail rte   -52.8      -1,594.0   -9.6 FF   17     0       n/m
+   20    ctu_top    30e44ed     fill, trial  -34.3      -203.8     -0.4 FF   17     0       n/m
    ====  =========  ==========  ===========  =========  =========  ========  =====  ======  ==========
 
 Run 14a's and run 15's figures are the sign-off command's, run 14b's and
@@ -69,10 +69,11 @@ shard views, judged by the sign-off command's slack group only; its
 overflow is that of its global route. Run 19 rebuilt both levels on a new
 machine, the shard equal to run 17's, and its top DRC count is the
 deck's markers in its sampled windows (217 of 1,081). Run 20's rows are
-the routed and extracted layouts before any post-route repair, timed by
-the flow's own STA: the shard's from a route capped at 30 passes (its DRC
-count is the router's), and the top's from a trial on run 19's shard
-views; the shard's area is that after the tree. The top of run 14 used run 14a's views and a tree variant that
+timed by the flow's own STA on extracted wires: the shard's routed layout
+before any post-route repair, from a route capped at 30 passes (its DRC
+count is the router's), and the top's filled layout after its post-route
+repair, a trial on run 19's shard views; the shard's area is that after
+the tree. The top of run 14 used run 14a's views and a tree variant that
 was withdrawn (runs/14_shard_closure.rst, section 6).
 
 The column "RTL at" names the commit that holds the RTL of the run. The

@@ -38,7 +38,9 @@ Run 20 (runs/20_wire_calibration.rst) was stopped before sign-off. It
 scales the kit's wire resistance and capacitance by 1.10 and 1.15 to match
 the extraction (commit 5ddd868), and a top built on run 19's shard views
 with it came out of detailed routing at -52.8 ps of setup (TNS -1,594 ps)
-against run 19's -107.8 ps (TNS -26,551 ps), before its post-route repair.
+against run 19's -107.8 ps (TNS -26,551 ps), before its post-route repair,
+and at -34.3 ps (TNS -204 ps) and -0.4 ps of hold at FF after it, in the
+flow's own timing of the extracted layout (run 19: -114.5 ps).
 The same commit makes the top's post-route repair estimate the nets that
 it adds, which it had timed with no wire, and splits the shard's tall
 clock leaves. The shard's detailed route did not converge in that run and
