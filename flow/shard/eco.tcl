@@ -109,6 +109,50 @@ if {$step eq "figures"} {
 }
 
 # ==========================================================================
+# Clock leaves over the slew limit at TT
+# ==========================================================================
+
+# The tree stage splits leaves by height on the placement estimate, and in
+# run 21 two routed leaves of 30 to 34 um came out at 59.6 and 62.7 ps of
+# clock-pin slew at TT against 60: their drivers' outputs stood at 20 to
+# 24 ps, so the rest is the leaf's wire. The sign-off limit is judged at
+# TT, so this session times the routed layout at TT alone and names the
+# leaf drivers whose farthest flop sees more than ECO_CLOCK_SLEW ps.
+if {$step eq "clock_slew"} {
+    read_db $::env(ECO_DB)
+    define_corners TT
+    foreach lib [concat [kit_liberty TT] [list $sram_lib]] { read_liberty -corner TT $lib }
+    set ::clock_tree_built 1
+    read_sdc_strict constraints/ctu_shard_func.sdc
+    read_spef -corner TT $::env(ECO_SPEF)
+    set block [ord::get_db_block]
+    set limit $::env(ECO_CLOCK_SLEW)
+    set leaves {}
+    set worst 0.0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set flops 0
+        set high  0.0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            if {![string match SDFH* [[[$term getInst] getMaster] getName]]} { set flops 0; break }
+            incr flops
+            set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            set high [expr {max($high, $slew)}]
+        }
+        if {$flops < 4} continue
+        set worst [expr {max($worst, $high)}]
+        if {$high > $limit} { lappend leaves [list [[$driver getInst] getName] [format %.1f $high]] }
+    }
+    puts "clock leaves over $limit ps at TT: [llength $leaves], worst [format %.1f $worst] ps"
+    write_result [dict create leaves $leaves worst $worst]
+    exit
+}
+
+# ==========================================================================
 # Repair on routed wires
 # ==========================================================================
 
@@ -189,18 +233,79 @@ if {$step eq "repair"} {
     global_route -start_incremental
 
     # ----------------------------------------------------------------------
+    # Clock leaves over the slew limit, split in two
+    # ----------------------------------------------------------------------
+
+    # Each leaf that the clock_slew session named is cut across its longer
+    # side into two halves of equal flop count: the driver moves to the
+    # centre of one half, and a second buffer of its kind, fed from the
+    # driver's own input, stands at the centre of the other. Both nets are
+    # new to the router, and the setup and hold repairs below see the new
+    # arrivals.
+    set clock_splits 0
+    foreach entry $::env(ECO_CLOCK_SPLIT) {
+        set driver [$block findInst [lindex $entry 0]]
+        if {$driver eq "NULL"} { error "no clock leaf driver [lindex $entry 0]" }
+        set net  [[$driver findITerm Y] getNet]
+        set feed [[$driver findITerm A] getNet]
+        set sinks {}
+        set xs {}
+        set ys {}
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            lassign [$term getAvgXY] found x y
+            lappend sinks [list $x $y $term]
+            lappend xs $x
+            lappend ys $y
+        }
+        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sinks [lsort -integer -index [expr {$tall >= $wide ? 1 : 0}] $sinks]
+        set half  [expr {[llength $sinks] / 2}]
+        set parts [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]]
+        set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_$clock_splits]
+        set split_net [odb::dbNet_create $block clknet_eco_$clock_splits]
+        $split_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $split_net
+        foreach term [lmap member [lindex $parts 1] { lindex $member 2 }] {
+            $term disconnect
+            $term connect $split_net
+        }
+        foreach inst [list $driver $buffer] part $parts {
+            set x [expr {round([tcl::mathop::+ {*}[lmap m $part { lindex $m 0 }]] / double([llength $part]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap m $part { lindex $m 1 }]] / double([llength $part]))}]
+            # The tree's buffers are FIRM, which bars a move.
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x $y
+        }
+        incr clock_splits
+    }
+    # Edits made through the database leave the estimator with invalid
+    # nets, which stops the repairs below with EST-0104, so the whole
+    # design is estimated once more before the extracted wires are read.
+    if {$clock_splits} {
+        puts "clock leaves split: $clock_splits"
+        estimate_parasitics -placement
+        refresh_parasitics
+        lappend summary [figures_line "clock leaves split" [timing_figures]]
+    }
+
+    # ----------------------------------------------------------------------
     # Slew and capacitance
     # ----------------------------------------------------------------------
 
     # scan_en and test_mode are constant in either mode, but their nets
     # must meet the slew limit all the same.
-    if {$round == 1} {
-        unset_case_analysis [get_ports {scan_en test_mode}]
-        repair_design -slew_margin 10 -cap_margin 10
-        set_case_analysis 0 [get_ports {scan_en test_mode}]
-        refresh_parasitics
-        lappend summary [figures_line "slew repaired" [timing_figures]]
-    }
+    # Every round repairs slew first: the second round sees the first
+    # round's new nets on their extracted wires, which in run 21 left 164
+    # pins over the limit where the estimate had none, and the round
+    # without this repair ended at 107 against 78 before repair.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    refresh_parasitics
+    lappend summary [figures_line "slew repaired" [timing_figures]]
 
     # ----------------------------------------------------------------------
     # Setup
@@ -514,9 +619,16 @@ foreach mode {func shift} {
 set database $build/route.odb
 set spef     $build/route.spef
 set rounds   {}
+set clock_slew_limit 54.0
+set clock_before [run_step clock_slew 4 clock_slew_routed [dict create ECO_DB $database \
+    ECO_SPEF $spef ECO_CLOCK_SLEW $clock_slew_limit]]
+set clock_leaves [dict get $clock_before leaves]
+lappend summary [format "routed, clock-pin slew at TT worst %.1f ps, %d leaves over %.1f" \
+    [dict get $clock_before worst] [llength $clock_leaves] $clock_slew_limit]
 for {set round 1} {$round <= 2} {incr round} {
     set repair [run_step repair 4 repair_$round [dict create ECO_ROUND $round \
-        ECO_DB $database ECO_SPEF $spef ECO_OUT_DB $build/eco_placed_$round.odb]]
+        ECO_DB $database ECO_SPEF $spef ECO_OUT_DB $build/eco_placed_$round.odb \
+        ECO_CLOCK_SPLIT $clock_leaves]]
     foreach line [dict get $repair summary] { lappend summary $line }
 
     # The pass limit keeps the router out of the late stubborn-tile passes
@@ -548,9 +660,20 @@ for {set round 1} {$round <= 2} {incr round} {
         lappend summary [figures_line "rerouted $round, $mode" [dict get $after $mode]]
     }
 
+    set clock_after [run_step clock_slew 4 clock_slew_$round [dict create ECO_DB $database \
+        ECO_SPEF $spef ECO_CLOCK_SLEW $clock_slew_limit]]
+    set clock_leaves [dict get $clock_after leaves]
+    lappend summary [format "rerouted $round, clock-pin slew at TT worst %.1f ps, %d leaves over %.1f" \
+        [dict get $clock_after worst] [llength $clock_leaves] $clock_slew_limit]
+
+    # A second round runs while setup fails and the first round's wires
+    # came out worse than its estimate, or while slew or clock-pin slew
+    # is left over the limits.
     set estimated [lindex [dict get [dict get $repair estimate] {SS setup}] 0]
     set extracted [lindex [dict get [dict get $after func] {SS setup}] 0]
-    if {$violations > $violation_bound || $extracted >= 0 || $extracted >= $estimated} break
+    set slew_left [expr {[dict get [dict get $after func] slew] > 0 || [llength $clock_leaves] > 0}]
+    if {$violations > $violation_bound} break
+    if {($extracted >= 0 || $extracted >= $estimated) && !$slew_left} break
 }
 
 # --------------------------------------------------------------------------
@@ -617,6 +740,9 @@ foreach mode {func shift} {
 }
 if {$violations > $violation_bound} {
     lappend faults "the router left $violations violations, the route stage $violation_bound"
+}
+if {[dict get $clock_after worst] > max([dict get $clock_before worst], $clock_slew_limit)} {
+    lappend faults [format "clock-pin slew at TT %.1f ps, was %.1f" [dict get $clock_after worst] [dict get $clock_before worst]]
 }
 foreach line $summary { puts $line }
 puts "router violations $violations, route stage $violation_bound"

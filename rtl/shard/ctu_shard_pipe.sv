@@ -162,7 +162,7 @@ module ctu_shard_pipe #(
   logic [1:0]            read_bank;
   logic [7:0]            read_row;
   logic                  write_match;
-  logic [3:0]            write_match_bank;
+  logic [3:0]            line_match_bank;
   logic                  write_group_full;
   logic                  conflict;
   logic                  write_store;
@@ -226,7 +226,7 @@ module ctu_shard_pipe #(
     .next_row         (s4_request.index[9:2]),
     .write_store      (write_store),
     .write_match      (write_match),
-    .write_match_bank (write_match_bank),
+    .line_match_bank  (line_match_bank),
     .write_group_full (write_group_full),
     .bank_idle        (bank_idle),
     .drain_valid      (drain_valid),
@@ -242,7 +242,12 @@ module ctu_shard_pipe #(
   // otherwise, so its select comes from flops next to each bank and never
   // waits for the read in S1. A bank with a write claim either writes S5's
   // line or reads, and only an idle bank drains. In the sweep nothing is
-  // valid and the drain line is zero.
+  // valid and the drain line is zero. s5_write_bank is set only with
+  // S5's valid and write bits, so the select leaves the write's valid out
+  // and takes the buffer's match from flops (line_match_bank): the valid
+  // had reached the 256 bits of each bank's write data through the match
+  // logic, the worst routed path of run 21. An assertion below holds the
+  // implication.
   logic [3:0] s5_write_bank;
   logic [3:0] write_data_select;
 
@@ -260,7 +265,7 @@ module ctu_shard_pipe #(
       else
         sram_address[b] = sweep_row;
 
-      write_data_select[b] = s5_write_bank[b] && !write_match_bank[b];
+      write_data_select[b] = s5_write_bank[b] && !line_match_bank[b];
       sram_write_data[b]   = write_data_select[b] ? s5_line : drain_line[b];
     end
   end
@@ -571,6 +576,7 @@ module ctu_shard_pipe #(
       assert (!(req_valid && sweep_active));
       for (int b = 0; b < 4; b++) begin
         assert (!(drain_valid[b] && ((read_go && read_bank == b[1:0]) || (write_direct && write_bank == b[1:0]))));
+        assert (!(s5_write_bank[b] && !(write_valid && write_bank == b[1:0])));
         assert (write_data_select[b] == write_claim[b]);
         assert (!(sram_write[b] && sram_write_data[b] != ((s5_line & {256{direct_claim[b]}}) |
                                                           (drain_line[b] & {256{drain_valid[b]}}))));

@@ -19,7 +19,7 @@ module ctu_write_buffer #(
   input  logic [7:0]            next_row,
   input  logic                  write_store,
   output logic                  write_match,
-  output logic [3:0]            write_match_bank,
+  output logic [3:0]            line_match_bank,
   output logic                  write_group_full,
   input  logic [3:0]            bank_idle,
   output logic [3:0]            drain_valid,
@@ -61,6 +61,9 @@ module ctu_write_buffer #(
 
   // The match of each write is compared one cycle ahead against the entries
   // as they will be after the edge, so the bank scheduler starts from flops.
+  // line_match_bank is that match for each bank without the write's valid:
+  // an entry of the bank holds the line that S5 carries, whether S5 writes
+  // it or not, so it comes from flops alone.
   logic next_match_slot  [4][GROUP];
   logic write_match_slot [4][GROUP];
   logic allocate_slot    [4][GROUP];
@@ -69,11 +72,11 @@ module ctu_write_buffer #(
     write_match      = 1'b0;
     write_group_full = 1'b1;
     for (int b = 0; b < 4; b++) begin
-      write_match_bank[b] = 1'b0;
+      line_match_bank[b] = 1'b0;
       for (int s = 0; s < GROUP; s++) begin
         write_match_slot[b][s] = write_valid && next_match_slot[b][s];
         write_match            = write_match || write_match_slot[b][s];
-        write_match_bank[b]    = write_match_bank[b] || write_match_slot[b][s];
+        line_match_bank[b]     = line_match_bank[b] || next_match_slot[b][s];
         if (write_bank == b[1:0] && !entry_valid[b][s])
           write_group_full = 1'b0;
       end
