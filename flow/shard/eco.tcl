@@ -233,6 +233,114 @@ if {$step eq "repair"} {
     global_route -start_incremental
 
     # ----------------------------------------------------------------------
+    # Clock leaves balanced on the extracted wires
+    # ----------------------------------------------------------------------
+
+    # The tree stage trims each leaf with a private chain of delay buffers
+    # to equal means on the placement estimate. On run 21's routed shard
+    # the leaves' means at SS spread 410.9 to 490.5 ps where the trim left
+    # 408.5 to 427.7, and with the SRAMs at 393.7 to 428.7 ps the shard's
+    # own sinks spanned 99 ps, which leaves the top nothing of the 100 ps
+    # skew limit. The late leaves were mostly those with three chain
+    # buffers and the early ones those with none to two. Each leaf here
+    # moves toward the median of the flop leaves' means, the SRAMs toward
+    # that median less their 30 ps lead: a late leaf loses buffers of its
+    # private chain, an early one gains buffers in front of its driver,
+    # one for each buffer delay measured on the chains, rounded. The
+    # setup and hold repairs below see the new arrivals.
+    set chain_cell BUFx2_ASAP7_75t_SL
+    set sram_lead  30.0
+    proc pin_arrival {iterm} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        return [get_property $pin arrival_max_rise]
+    }
+    proc input_loads {net} {
+        set loads {}
+        foreach term [$net getITerms] { if {[$term isInputSignal]} { lappend loads $term } }
+        return $loads
+    }
+    set leaves {}
+    set stage_delays {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {BUFx16f_ASAP7_75t_SL}} continue
+        set times {}
+        set kind  {}
+        foreach term [input_loads $net] {
+            set master [[$term getInst] getMaster]
+            if {[string match SDFH* [$master getName]]} {
+                set kind flops
+            } elseif {[$master isBlock]} {
+                set kind sram
+            } else {
+                set times {}
+                break
+            }
+            lappend times [pin_arrival $term]
+        }
+        if {![llength $times]} continue
+        # The private chain: delay buffers, each the only load of its input
+        set chain {}
+        set up [[[$driver getInst] findITerm A] getNet]
+        while {1} {
+            set feed [$up getFirstOutput]
+            if {$feed eq "NULL" || [[[$feed getInst] getMaster] getName] ne $chain_cell} break
+            if {[llength [input_loads $up]] != 1} break
+            lappend chain [$feed getInst]
+            lappend stage_delays [expr {[pin_arrival [[$feed getInst] findITerm A]] - [pin_arrival $feed]}]
+            set up [[[$feed getInst] findITerm A] getNet]
+        }
+        lappend leaves [list [$driver getInst] $kind [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $chain]
+    }
+    set flop_means [lsort -real [lmap leaf $leaves { if {[lindex $leaf 1] ne "flops"} continue; lindex $leaf 2 }]]
+    set median [lindex $flop_means [expr {[llength $flop_means] / 2}]]
+    if {![llength $stage_delays]} { error "no clock leaf has a delay chain" }
+    set stage_delay [expr {-[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
+    set removed 0
+    set inserted 0
+    set balance_index 0
+    foreach leaf $leaves {
+        lassign $leaf driver kind mean chain
+        set target [expr {$kind eq "sram" ? $median - $sram_lead : $median}]
+        set count [expr {round(($target - $mean) / $stage_delay)}]
+        if {$count < 0} {
+            # The chain's buffers nearest the driver go first: each one's
+            # loads move to its input net.
+            foreach stage [lrange $chain 0 [expr {min(-$count, [llength $chain]) - 1}]] {
+                set in  [[$stage findITerm A] getNet]
+                set out [[$stage findITerm Y] getNet]
+                foreach term [input_loads $out] {
+                    $term disconnect
+                    $term connect $in
+                }
+                odb::dbInst_destroy $stage
+                odb::dbNet_destroy $out
+                incr removed
+            }
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            set input [$driver findITerm A]
+            set in    [$input getNet]
+            set stage [odb::dbInst_create $block [[ord::get_db] findMaster $chain_cell] clkbuf_balance_${round}_$balance_index]
+            set out   [odb::dbNet_create $block clknet_balance_${round}_$balance_index]
+            $out setSigType CLOCK
+            [$stage findITerm A] connect $in
+            [$stage findITerm Y] connect $out
+            $input disconnect
+            $input connect $out
+            lassign [$input getAvgXY] found x y
+            $stage setLocation $x $y
+            $stage setPlacementStatus PLACED
+            incr balance_index
+            incr inserted
+        }
+    }
+    puts [format "clock leaves balanced to %.1f ps (SRAMs %.1f ps): buffer %.1f ps, %d removed, %d added, flop leaf means %.1f to %.1f ps before" \
+        $median [expr {$median - $sram_lead}] $stage_delay $removed $inserted [lindex $flop_means 0] [lindex $flop_means end]]
+    set clock_balance [dict create median $median removed $removed added $inserted]
+
+    # ----------------------------------------------------------------------
     # Clock leaves over the slew limit, split in two
     # ----------------------------------------------------------------------
 
@@ -263,8 +371,8 @@ if {$step eq "repair"} {
         set sinks [lsort -integer -index [expr {$tall >= $wide ? 1 : 0}] $sinks]
         set half  [expr {[llength $sinks] / 2}]
         set parts [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]]
-        set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_$clock_splits]
-        set split_net [odb::dbNet_create $block clknet_eco_$clock_splits]
+        set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_${round}_$clock_splits]
+        set split_net [odb::dbNet_create $block clknet_split_${round}_$clock_splits]
         $split_net setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $split_net
@@ -284,12 +392,26 @@ if {$step eq "repair"} {
     # Edits made through the database leave the estimator with invalid
     # nets, which stops the repairs below with EST-0104, so the whole
     # design is estimated once more before the extracted wires are read.
-    if {$clock_splits} {
+    if {$clock_splits || $removed || $inserted} {
         puts "clock leaves split: $clock_splits"
         estimate_parasitics -placement
         refresh_parasitics
-        lappend summary [figures_line "clock leaves split" [timing_figures]]
+        lappend summary [figures_line "clock leaves balanced, split" [timing_figures]]
     }
+    set flop_times {}
+    set sram_times {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach term [input_loads $net] {
+            set master [[$term getInst] getMaster]
+            if {[string match SDFH* [$master getName]]} { lappend flop_times [pin_arrival $term] }
+            if {[$master isBlock]} { lappend sram_times [pin_arrival $term] }
+        }
+    }
+    lappend summary [format "clock arrivals at SS, estimate: flops %.1f to %.1f ps, SRAMs %.1f to %.1f ps" \
+        [tcl::mathfunc::min {*}$flop_times] [tcl::mathfunc::max {*}$flop_times] \
+        [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
+    puts [lindex $summary end]
 
     # ----------------------------------------------------------------------
     # Slew and capacitance

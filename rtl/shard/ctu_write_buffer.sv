@@ -102,7 +102,12 @@ module ctu_write_buffer #(
   // ==========================================================================
 
   // An entry that takes a merge in this cycle stays, so its new data is not
-  // lost to a drain of the old data.
+  // lost to a drain of the old data. The choice leaves out the write's
+  // valid: an entry that holds S5's line stays whether S5 writes it or not,
+  // so the drain line comes from flops alone. A drain can then wait one
+  // cycle behind a request to its line that does not write; the write's
+  // valid had reached the 256 bits of each bank's write data through this
+  // choice, the worst path of run 22's global route.
   //
   // Row and line name the entry that drains if its bank is idle, and leave
   // the idle flag out. The idle flag depends on the read in S1, and on the
@@ -118,7 +123,7 @@ module ctu_write_buffer #(
       drain_line[b]  = '0;
       for (int s = 0; s < GROUP; s++) begin
         drain_slot[b][s] = 1'b0;
-        if (entry_valid[b][s] && !write_match_slot[b][s] && !taken) begin
+        if (entry_valid[b][s] && !next_match_slot[b][s] && !taken) begin
           drain_slot[b][s] = bank_idle[b];
           drain_valid[b]   = bank_idle[b];
           drain_row[b]     = entry_row[b][s];
