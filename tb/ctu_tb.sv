@@ -2029,6 +2029,21 @@ module ctu_tb;
     // groups filled, then a write of a fourth line meets a read
     pattern_case("mc_group_full_hold", "ABCDQQQQQQ", 0, 1);
     pattern_case("mc_hold_four_cycles", "ABCDEFGQQQQQ", 1, 4);
+
+    // Lines buffered behind reads, then an update of one of them reaches S5
+    // while the bank is idle: that entry takes the merge and stays, and the
+    // next valid entry drains with its own line, which the read-back after
+    // each case checks. In the first pattern the merge is into the first
+    // slot and the second drains; in the second the first slot has drained
+    // in an idle cycle, the merge is into the second and the third drains.
+    // In the third the first two slots have drained and the merge is into
+    // the last, which must stay. Each runs with every offset, so that every
+    // bank of every shard meets it.
+    for (int offset = 0; offset < 4; offset++) begin
+      pattern_case($sformatf("merge_beside_drain_%0d", offset), "ABQQQQAQQQYYYY", offset, 0);
+      pattern_case($sformatf("merge_beside_drain_third_%0d", offset), "ABCQQQQYBQQQYYYY", offset, 0);
+      pattern_case($sformatf("merge_into_last_slot_%0d", offset), "ABCQQQQYYCQQQYYYY", offset, 0);
+    end
     end_test();
   endtask
 
