@@ -537,12 +537,26 @@ if {$step eq "repair"} {
         }
     }
 
+    # The signal nets that the input's router report names in a violation
+    # are routed again too: run 22's route left one spacing marker between
+    # a signal wire and the VDD rail after its 30 passes.
+    set marked [dict create]
+    set stream [open $::env(ECO_DRC_IN)]
+    foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $stream]] {
+        foreach {all name} [regexp -all -inline {net:(\S+)} $names] { dict set marked $name 1 }
+    }
+    close $stream
     set touched_nets 0
     set neighbour_nets 0
+    set marked_nets 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         set name [$net getName]
         set touched [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_terms $net]}]
+        if {!$touched && [dict exists $marked $name]} {
+            set touched 1
+            incr marked_nets
+        }
         set near 0
         foreach iterm [$net getITerms] {
             set inst [[$iterm getInst] getName]
@@ -553,7 +567,7 @@ if {$step eq "repair"} {
         if {$touched} { incr touched_nets } else { incr neighbour_nets }
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts "changed cells [dict size $changed], changed nets $touched_nets, neighbouring nets $neighbour_nets"
+    puts "changed cells [dict size $changed], changed nets $touched_nets (of them named by the router's report $marked_nets), neighbouring nets $neighbour_nets"
     # The route stage left some overflow where the SRAM rows meet, so the
     # changed nets may cross it too. The detailed router's count decides.
     global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_congestion_$round.rpt
@@ -748,9 +762,10 @@ set clock_leaves [dict get $clock_before leaves]
 lappend summary [format "routed, clock-pin slew at TT worst %.1f ps, %d leaves over %.1f" \
     [dict get $clock_before worst] [llength $clock_leaves] $clock_slew_limit]
 for {set round 1} {$round <= 2} {incr round} {
+    set drc_in [expr {$round == 1 ? "$build/route_drc.rpt" : "$build/eco_drc_[expr {$round - 1}].rpt"}]
     set repair [run_step repair 4 repair_$round [dict create ECO_ROUND $round \
         ECO_DB $database ECO_SPEF $spef ECO_OUT_DB $build/eco_placed_$round.odb \
-        ECO_CLOCK_SPLIT $clock_leaves]]
+        ECO_CLOCK_SPLIT $clock_leaves ECO_DRC_IN $drc_in]]
     foreach line [dict get $repair summary] { lappend summary $line }
 
     # The pass limit keeps the router out of the late stubborn-tile passes
