@@ -279,7 +279,13 @@ gate to the ungated flops, then each early leaf net to the latest leaf, in
 steps of one small buffer, and restitches the scan chains so that most
 hops stay on one leaf net. The SRAMs are fed from above the leaves, because
 each SRAM data pin needs 50 ps of hold, and are then delayed to 30 ps ahead
-of the flops' mean. The budget below is counted at SS with 5% OCV, as the
+of the flops' mean. Each leaf thus ends in a private chain of delay
+buffers. The trim works on the placement estimate, and once routed the
+leaves' means spread 80 ps (run 21), so the post-route repair balances
+them again on the extracted wires: each leaf moves toward the median of
+the flop leaves' means, and each SRAM toward that median less 30 ps, by
+taking buffers out of a late leaf's chain or adding them in front of an
+early leaf's driver, before the repair's setup and hold passes. The budget below is counted at SS with 5% OCV, as the
 midpoint of early and late arrival.
 
 .. table:: Clock budget at SS
