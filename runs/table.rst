@@ -55,6 +55,7 @@ final in run 10), macros excluded.
    20    ctu_shard  30e44ed     detail rte   -87.5      -8,031.6   -42.0 FF  74     4       4,566
    20    ctu_top    30e44ed     fill, trial  -34.3      -203.8     -0.4 FF   17     0       n/m
    21    ctu_shard  ba9d24e     detail rte   -106.6     -5,740.1   -42.5 FF  0      0       4,711
+   22    ctu_shard  27d8bfc     detail rte   -73.3      -3,774.3   -44.2 FF  0      1       4,697
    ====  =========  ==========  ===========  =========  =========  ========  =====  ======  ==========
 
 Run 14a's and run 15's figures are the sign-off command's, run 14b's and
@@ -76,7 +77,11 @@ count is the router's), and the top's filled layout after its post-route
 repair, a trial on run 19's shard views; the shard's area is that after
 the tree. Run 21's shard row is the same kind as run 20's, from a route
 that ended clean in 25 passes; its post-route repair failed on its own
-slew check (runs/21_shard_tree_and_read_combine.rst, section 3.2). The top of run 14 used run 14a's views and a tree variant that
+slew check (runs/21_shard_tree_and_read_combine.rst, section 3.2). Run
+22's shard row is of the same kind, from a route that left one marker
+after its 30 passes; its post-route repair failed on its own setup and
+clock-pin slew checks (runs/22_shard_select_and_routed_balance.rst,
+section 3.2). The top of run 14 used run 14a's views and a tree variant that
 was withdrawn (runs/14_shard_closure.rst, section 6).
 
 The column "RTL at" names the commit that holds the RTL of the run. The

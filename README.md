@@ -63,6 +63,26 @@ shard views; the top was not built in it. On the way the repair's
 reroutes stopped on pins that lose their access points (DRT-1231), which
 the stage now routes again in new sessions (commits 2fc7b9f and 2604c14).
 
+Run 22 (runs/22_shard_select_and_routed_balance.rst) rebuilt the shard
+with two more RTL changes after the freeze, each with its reason in that
+record: every bank's write data now comes from flops, since S5's valid
+no longer reaches the write-data select or the drain choice (commits
+41450fc and 27d8bfc; a drain may wait a cycle behind a request to its
+line that does not write). No failing endpoint of the routed shard starts
+at S5's valid any more, and it routed at -73.3 ps of setup (TNS
+-3,774 ps) against run 21's -106.6 ps (TNS -5,740 ps). Its post-route
+repair now balances the clock leaves again on the extracted wires,
+splits leaves over the clock-pin slew limit, repairs slew in every round
+and routes again the nets that the router's report names. The balance
+brought the bulk of the flops' clock arrivals within 17 ps of each other
+(42 ps before), but the repair's reroutes lost 55 to 195 ps of setup
+against its estimates, and its second round ended at -263.4 ps of setup
+and 80.2 ps of clock-pin slew at TT on a few nets and one split leaf, so
+the stage failed on its own checks and the run stopped without shard
+views; the top was not built in it. The bench gained three cases of
+merges beside drains, which catch a mutant that the drain change had let
+survive (commit bb2e238).
+
 The design is not signed off. The sign-off command gives SIGNOFF OPEN at
 the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
 (22 passed), and the release bars fail at both levels.
@@ -105,11 +125,15 @@ the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
 
 RTL freeze is declared at commit 948cfef, and the RTL of runs 17 and 19 is
 that of commit 30e44ed. Later RTL changes need a reason from a report, a
-review or a failing test, given in their commit and run record. The only
-one since, in commit ba9d24e, keeps the shard's two column read lines as
-nets (runs/21_shard_tree_and_read_combine.rst, section 2.3); it changes
-no function, and the shard's bench, mutant and coverage runs of the CI
-passed on it.
+review or a failing test, given in their commit and run record. Three
+since, all in the shard: commit ba9d24e keeps the shard's two column read
+lines as nets (runs/21_shard_tree_and_read_combine.rst, section 2.3) and
+changes no function; commits 41450fc and 27d8bfc take S5's valid out of
+the write-data select and the drain choice
+(runs/22_shard_select_and_routed_balance.rst, section 2.1), the second of
+which lets a drain wait a cycle behind a request to its line that does
+not write. The CI's twelve steps, with the shard's bench, mutant and
+coverage runs, passed on commit c80d65c.
 
 Closed: the interface datasheet and implementation plan (doc/), the plan
 review table, the Python reference model and its tests, the two Murphi
@@ -132,9 +156,17 @@ Open, each with its figure in signoff/pending and its cause in the run
 records:
 
 - Shard setup, -22.6 ps on 32 write-buffer paths into the S3 forwarding
-  line, after three attempts (runs 13, 14a and 15, the last a post-route
-  repair). The RTL change of commit 4ff62a7, which takes the valid out of
-  the write-data select, did not route (run 14b).
+  line in run 19, after three attempts (runs 13, 14a and 15, the last a
+  post-route repair). The RTL change of commit 4ff62a7, which took the
+  valid out of the write-data select, did not route (run 14b); with the
+  read combine kept, run 22's shard with the write data from flops routed
+  clean but for one marker, at -73.3 ps before repair, on the S3
+  forwarding line and the select's buffer tree into the SRAMs.
+- The shard's post-route repair times the nets that it changes on
+  placement estimates, and their routes came out 55 to 195 ps worse in
+  run 22 (45 to 123 ps in run 21), with hold cells on setup-critical
+  paths; its stage then fails its own checks, as it should, and no shard
+  views come out (run 22, section 3.2).
 - Top setup, -114.5 ps into the enable of a cloned payload gate, through
   a buffer that the post-route repair added and timed with no wire
   (runs/20_wire_calibration.rst, section 2.2), and two outputs at
@@ -150,7 +182,12 @@ records:
   path is this spread. Run 21 moved the payload gates, whose weak drive of
   long wires had made the gated leaves route late, beside their trees;
   its shard's sinks still spread 90 ps at global route, with the SRAMs 45
-  to 55 ps ahead of the flops' mean where the trim aims at 30 ps.
+  to 55 ps ahead of the flops' mean where the trim aims at 30 ps. Run 22's
+  post-route repair balances the leaves on the extracted wires: the
+  flops' 5th to 95th percentile went from 42 to 17 ps, but the full span
+  of flops and SRAMs stayed at 79 ps after its first round, held by
+  leaves with no chain buffer to take out, and reached 100 ps after its
+  second on a leaf that it split (run 22, section 3.2).
 - The shard's detailed route left 4 spacing violations where its SRAM
   rows meet (run 20, section 3.1). With the read combine kept, run 21's
   shard routed with none, but its post-route repair's first round came
@@ -160,8 +197,9 @@ records:
   stage (run 21, section 3.2).
 - Clock-pin slew on three tall write-buffer leaves of the shard (run 19,
   section 4.3). Those leaves sit behind payload gates, which the split of
-  run 20 left out; run 21 splits them too, and its worst clock-pin slew at
-  TT on the global-route estimate was 64.1 ps, not yet read at sign-off.
+  run 20 left out; run 21 splits them too, and its routed worst at TT was
+  62.7 ps (run 22: 72.6 ps). The post-route repair splits routed leaves
+  over 54 ps, but in run 22 one leaf it split came out at 80.2 ps.
 - Slew on 7 shard pins and 65 top pins, most of the top's on the enables
   of the cloned gates.
 - 4 router and 2 DRC markers on M4 at one place at the top (run 19,
@@ -173,7 +211,11 @@ records:
   payload gates. Putting a leaf's chain ahead of its own buffer, so that
   it needs no clock buffer of its own, saved 0.44 mW of the top's tree on
   the tree-stage estimate in a trial and cost setup on one leaf; it was
-  not kept (run 21, section 2.4).
+  not kept (run 21, section 2.4). On run 19's netlists the top's clock
+  tree is 4.48 of its 8.18 mW of idle power; putting each payload gate's
+  chain behind the gate where its enable had 60 ps to spare saved 0.82 mW
+  of ungated tree on the estimate but cost 17 ps of setup at global route,
+  and was not kept either (run 22, section 4).
 - The divider gate's enable (from `axi_phase_reg`, launched at 578.1 ps,
   into the gate at the root) misses setup by 16.4 ps at SS in the clock,
   hold and power report (run 17: 9.3 ps). The root gates' enables meet it
