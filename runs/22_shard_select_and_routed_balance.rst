@@ -236,7 +236,14 @@ worst paths in the network lane's key registers. It was not kept.
 - The post-route repair loses slack on its reroutes: both rounds' routed
   setup came out 55 to 195 ps worse than their estimates, on nets that
   they changed, and the first round's hold cells sit on setup-critical
-  paths. Its estimates of changed nets are placement estimates.
+  paths. Its estimates of changed nets are placement estimates. On the
+  second round's worst path, the net from the NOR2x2 to the AO21x1
+  (``_12977_``, one load) read 12.1 fF on the placement estimate, 93.5 fF
+  on the estimate from the round's own incremental global route, and
+  57.6 fF routed; the global route had already seen the detour before
+  detailed routing. The global-route estimate of the whole layout was
+  read once (-800.1 ps, 160 slew pins, against -263.4 ps and 32 routed),
+  so it overstates the unchanged nets; the repair does not yet use it.
 - The routed balance leaves the latest leaves where they are when their
   chains are empty, and a split leaf's new buffer can come out with more
   clock-pin slew than the leaf it split.
