@@ -244,7 +244,9 @@ worst paths in the network lane's key registers. It was not kept.
   detailed routing. Its two cells stand 60 um apart in the channel west
   of ``u_sram_bank0_hi``, the NOR2x2 in the upper row of SRAMs and the
   AO21x1 in the lower, while the bit it makes is write data of
-  ``u_sram_bank1_lo``, whose pins face the next channel east. The global-route estimate of the whole layout was
+  ``u_sram_bank1_lo``, whose pins face the east channel (x = 72.3 um): the
+  bit is made in the west channel and crosses two SRAMs to its pin, as
+  the east banks' read data did before run 21's read combine was kept. The global-route estimate of the whole layout was
   read once (-800.1 ps, 160 slew pins, against -263.4 ps and 32 routed),
   so it overstates the unchanged nets; the repair does not yet use it.
 - The routed balance leaves the latest leaves where they are when their
