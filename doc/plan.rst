@@ -448,18 +448,24 @@ planned).
 ---------
 
 A shard's eight SRAMs stand in two rows of two banks. Banks 0 and 1 form the
-south row and banks 2 and 3 the north row. In the north row each bank's
-``lo`` SRAM is mirrored (MY) and its ``hi`` SRAM is in R0, so their pins face
-a channel of 21.61 um between them. The south row is also mirrored in x
-(``lo`` R180, ``hi`` MX) and stands 24 nm lower, which keeps its pins on the
-M4 tracks. An SRAM's read pins are in the lower 37 um of its edge, so the
-read pins of both rows meet at the middle of the channel, and the south
-row's address and clock pins face the band.
+south row and banks 2 and 3 the north row. The ``lo`` halves (line bits 0
+to 127) of all banks face each other across the west channel and the
+``hi`` halves (bits 128 to 255) across the east one, the even bank's SRAM
+west of the odd bank's. In the north row the west SRAM of each channel is
+mirrored (MY) and the east one is in R0, so their pins face a channel of
+21.61 um between them. The south row is also mirrored in x (west R180, east
+MX) and stands 24 nm lower, which keeps its pins on the M4 tracks. An
+SRAM's read pins are in the lower 37 um of its edge, so the read pins of
+both rows meet at the middle of the channel, and the south row's address
+and clock pins face the band.
 
-The channels are logic regions, not routing gaps. Each holds its banks'
-write-back groups, write-data and read-data registers and read gating. The
-bank mux ORs the two banks of a channel (0 and 2 west, 1 and 3 east) in
-that channel, so one line a channel runs down to the band. A band about
+The channels are logic regions, not routing gaps. The west one holds the
+low half of every bank's write data, read gating and bank mux, and the east
+one the high half, so each bit is written and read in one channel. Up to
+run 22 each bank's two halves faced one channel (banks 0 and 2 west, 1
+and 3 east); the placer still built each bit's logic in one channel for all
+banks, so half of every bank's write data crossed two SRAMs to its pins
+(runs/22_shard_select_and_routed_balance.rst, section 5). A band about
 14.6 um tall along the south edge holds the request side of S1 to S6, the
 forwarding network and the update logic. The share of cells in each region
 is checked in the density map of the first placement, and the band grows if

@@ -227,7 +227,50 @@ Its global route came out at -61.5 ps of SS setup and -9.7 ps of FF
 hold, against -44.3 ps and -8.4 ps for the same top without it, with the
 worst paths in the network lane's key registers. It was not kept.
 
-5. Not run or open
+5. Floorplan trial: each half of the line at one channel
+========================================================
+
+After the run, the shard's write-data drivers were read on its routed
+layout: the first logic cell upstream of each SRAM data pin, through any
+buffers. For ``u_sram_bank0_lo``, ``u_sram_bank1_hi``, ``u_sram_bank2_lo``
+and ``u_sram_bank3_hi`` they stood 8.5 to 9.6 um from the pins on average,
+but for the other four SRAMs 41.5 to 43.2 um, nearly all 128 of each over
+25 um: the low half of every bank's write data was built in the west
+channel and the high half in the east one, while each bank's two SRAMs
+faced one channel, so the bank 0 and 2 high halves and the bank 1 and 3
+low halves crossed two SRAMs to their pins. Run 21's routed shard had the
+same split (41.5 to 43.5 um).
+
+The floorplan now puts every bank's low half at the west channel and its
+high half at the east one, the even bank's SRAM west of the odd bank's,
+with the same SRAM sites, orientations by site and M4 track offsets. On
+run 22's synthesis, with the flow of commit a1f0541 otherwise, the trial
+was taken through the tree stage to global route:
+
+.. table:: Floorplan trial against run 22 (global route, SS setup and FF hold in ps)
+
+   ==================================  ===================  ===================
+   Figure                              Run 22               Halves by channel
+   ==================================  ===================  ===================
+   write-data drivers, mean distance   8.5 to 43.2 um       8.5 to 9.6 um
+   placement, SS setup (estimate)      -6.0                 -13.6
+   hold cells after the tree stage     1,431 (3.11%)        971 (2.14%)
+   standard-cell area after the tree   4,696.5 um2          4,622.0 um2
+   global-route wire length            445,114 um           394,406 um
+   global-route usage                  37.90%               33.06%
+   global-route overflow               0                    0
+   global route, SS setup              -52.6 (-2,698.6)     -40.5 (-1,265.9)
+   global route, FF hold               -58.2 (-5,430.7)     -49.0 (-5,445.6)
+   ==================================  ===================  ===================
+
+The driver distances are run 22's routed layout against the trial's
+placement. The change is kept, with the floorplan check brought to it: the
+check passes on the trial's placement and fails on run 22's (13 misses, on
+the halves' places and orientations), and still fails on its planted
+faults. It has not been routed. The RTL's comment on the read combine was brought to it, with
+no change to the logic.
+
+6. Not run or open
 ==================
 
 - Neither level reached the sign-off command in this run, so no verdict,

@@ -220,7 +220,9 @@ def check(facts):
     for region, region_area in sorted(facts.get("regions", {}).items()):
         print(f"  {region}: {region_area:.0f} um2 of cells")
 
-    # Macros: one lo and one hi in each bank, facing across the channel
+    # Macros: one lo and one hi in each bank; the lo halves face each other
+    # across the west channel and the hi halves across the east one, the
+    # even bank of each row first
     banks = {}
     for sram in facts["srams"]:
         bank = re.search(r"bank\D{0,3}(\d)", sram["name"])
@@ -236,19 +238,36 @@ def check(facts):
         if sorted(bank) != ["hi", "lo"]:
             continue
         lo, hi = bank["lo"], bank["hi"]
-        want_lo, want_hi = ("R180", "MX") if number < 2 else ("MY", "R0")
-        expect(lo["orient"] == want_lo, f"bank {number} lo is {lo['orient']}, not {want_lo}")
-        expect(hi["orient"] == want_hi, f"bank {number} hi is {hi['orient']}, not {want_hi}")
+        first = number % 2 == 0
+        if number < 2:
+            want = "R180" if first else "MX"
+        else:
+            want = "MY" if first else "R0"
+        facing = "east" if first else "west"
         expect(lo["bbox"][2] <= hi["bbox"][0], f"bank {number}: lo is not west of hi")
         expect(lo["bbox"][1] == hi["bbox"][1], f"bank {number}: lo and hi stand at different heights")
-        lo_middle = (lo["bbox"][0] + lo["bbox"][2]) / 2
-        hi_middle = (hi["bbox"][0] + hi["bbox"][2]) / 2
-        expect(lo["pin_x"] is not None and lo["pin_x"] > lo_middle, f"bank {number}: lo pins do not face east")
-        expect(hi["pin_x"] is not None and hi["pin_x"] < hi_middle, f"bank {number}: hi pins do not face west")
+        for half, sram in (("lo", lo), ("hi", hi)):
+            expect(sram["orient"] == want, f"bank {number} {half} is {sram['orient']}, not {want}")
+            middle = (sram["bbox"][0] + sram["bbox"][2]) / 2
+            faces = sram["pin_x"] is not None and (sram["pin_x"] > middle if first else sram["pin_x"] < middle)
+            expect(faces, f"bank {number}: {half} pins do not face {facing}")
     if all(sorted(banks.get(b, {})) == ["hi", "lo"] for b in range(4)):
         south = max(banks[b]["lo"]["bbox"][3] for b in (0, 1))
         north = min(banks[b]["lo"]["bbox"][1] for b in (2, 3))
         expect(south <= north, "banks 0 and 1 are not the south row under banks 2 and 3")
+        # Each half's pair shares one channel: the even bank's SRAM west of
+        # the odd bank's, with no other SRAM between them.
+        for even in (0, 2):
+            for half in ("lo", "hi"):
+                west, east = banks[even][half], banks[even + 1][half]
+                expect(west["bbox"][2] <= east["bbox"][0],
+                       f"banks {even} and {even + 1}: {half} halves are not even bank first")
+                between = [s for s in facts["srams"] if s is not west and s is not east
+                           and s["bbox"][1] == west["bbox"][1]
+                           and s["bbox"][0] >= west["bbox"][2] and s["bbox"][2] <= east["bbox"][0]]
+                expect(not between, f"banks {even} and {even + 1}: an SRAM stands between their {half} halves")
+        expect(max(banks[b]["lo"]["bbox"][2] for b in range(4)) <= min(banks[b]["hi"]["bbox"][0] for b in range(4)),
+               "the lo halves do not all stand west of the hi halves")
 
     # Keep-outs
     halo = float(flow_setting("flow/shard/floorplan.tcl", r"^set halo\s+([\d.]+)"))

@@ -15,8 +15,8 @@ set_dont_use $kit_dont_use
 # --------------------------------------------------------------------------
 
 # Two SRAM rows stand on a band of logic along the south edge. In x each
-# bank column is lo SRAM, channel, hi SRAM, and the two columns stand back
-# to back. The core is a whole number of sites and rows, and the channels
+# half's column is an SRAM, a channel and an SRAM, and the two columns
+# stand back to back. The core is a whole number of sites and rows, and the channels
 # take what the site grid adds to their nominal width.
 #
 # The routed shard is expected at about 4,500 um2 of cells (scan flops,
@@ -66,13 +66,19 @@ make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
 # SRAM banks
 # --------------------------------------------------------------------------
 
-# The SRAM pins sit on the west edge, so a bank's lo half is mirrored in y
-# and faces its hi half across the channel. Banks 0 and 1 form the south
-# row, 2 and 3 the north row. Each SRAM stands where its pins fall on M4
-# tracks (48 nm pitch).
+# The SRAM pins sit on the west edge, so the first SRAM of each channel is
+# mirrored in y and faces the second across the channel. The lo halves of
+# all banks stand at the west channel and the hi halves at the east one,
+# even banks first: each bit of a line is then written and read in one
+# channel. With each bank's two halves at one channel, as up to run 22,
+# the placer still built each bit's logic at one channel for all banks,
+# and half of every bank's write data crossed two SRAMs to its pins (run
+# 22, 43 um on average for 128 pins of each of four SRAMs). Banks 0 and 1
+# form the south row, 2 and 3 the north row. Each SRAM stands where its
+# pins fall on M4 tracks (48 nm pitch).
 #
 # Read data leaves from the lower 37 um of an SRAM's edge. The south row is
-# also mirrored in x (lo R180, hi MX), so its read pins meet the north row's
+# also mirrored in x (west R180, east MX), so its read pins meet the north row's
 # at the middle of the channel, where the pair is combined, and its address
 # and clock pins face the band.
 # A north-row SRAM's pins fall on M4 tracks where its origin is a whole
@@ -85,10 +91,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {bank\D{0,3}(\d)} $name -> bank] || ![regexp {(?:^|[._])(lo|hi)(?:$|[._])} $name -> half]} {
         error "SRAM $name names no bank and half"
     }
-    set column [expr {$bank % 2}]
+    set column [expr {$half eq "hi" ? 1 : 0}]
     set x [expr {$margin + $column * (2 * $sram_width + $channel)}]
     set orient [expr {$bank < 2 ? "R180" : "MY"}]
-    if {$half eq "hi"} {
+    if {$bank % 2} {
         set x [expr {$x + $sram_width + $channel}]
         set orient [expr {$bank < 2 ? "MX" : "R0"}]
     }

@@ -308,12 +308,13 @@ module ctu_shard_pipe #(
   logic [255:0] s3_buffer_line;
   logic [255:0] bank_read_line;
 
-  // Banks 0 and 2 share the west channel and banks 1 and 3 the east one.
-  // Each pair is combined in its own channel, so only one line a channel
-  // runs down to the band. Kept as nets, since synthesis otherwise merges
-  // the four banks into three-way AND-OR cells across both channels, which
-  // drew banks 1 and 3's read data over the SRAMs into the west channel,
-  // where the SRAM rows meet.
+  // Banks 0 and 2 form one column and banks 1 and 3 the other, and each
+  // column is combined on its own. Kept as nets, since synthesis otherwise
+  // merges the four banks into three-way AND-OR cells, which in run 21's
+  // layout, where each bank's two halves faced one channel, drew banks 1
+  // and 3's read data over the SRAMs into the west channel. The floorplan
+  // now puts every bank's low half at the west channel and its high half
+  // at the east one, so each bit's four read data meet in one channel.
   (* keep *) logic [1:0][255:0] column_read_line;
 
   always_comb begin

@@ -81,7 +81,13 @@ and 80.2 ps of clock-pin slew at TT on a few nets and one split leaf, so
 the stage failed on its own checks and the run stopped without shard
 views; the top was not built in it. The bench gained three cases of
 merges beside drains, which catch a mutant that the drain change had let
-survive (commit bb2e238).
+survive (commit bb2e238). After the run, the shard's floorplan was changed
+so that every bank's low half faces the west channel and its high half
+the east one: with each bank's halves at one channel, half of every bank's
+write data had crossed two SRAMs to its pins. On run 22's synthesis this
+took the global route from -52.6 to -40.5 ps of setup, with 11% less wire
+and a third fewer hold cells after the tree (run 22, section 5); it has
+not been routed.
 
 The design is not signed off. The sign-off command gives SIGNOFF OPEN at
 the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
