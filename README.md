@@ -74,8 +74,8 @@ at S5's valid any more, and it routed at -73.3 ps of setup (TNS
 repair now balances the clock leaves again on the extracted wires,
 splits leaves over the clock-pin slew limit, repairs slew in every round
 and routes again the nets that the router's report names. The balance
-brought the bulk of the flops' clock arrivals within 17 ps of each other
-(42 ps before), but the repair's reroutes lost 55 to 195 ps of setup
+brought the flops' clock arrivals from the 5th to the 95th percentile
+within 17 ps (42 ps before), but the repair's reroutes lost 55 to 195 ps of setup
 against its estimates, and its second round ended at -263.4 ps of setup
 and 80.2 ps of clock-pin slew at TT on a few nets and one split leaf, so
 the stage failed on its own checks and the run stopped without shard
