@@ -267,7 +267,9 @@ The driver distances are run 22's routed layout against the trial's
 placement. The change is kept, with the floorplan check brought to it: the
 check passes on the trial's placement and fails on run 22's (13 misses, on
 the halves' places and orientations), and still fails on its planted
-faults. It has not been routed. The RTL's comment on the read combine was brought to it, with
+faults. It has not been routed: a detailed route of the trial was started
+on 4 threads and stopped for time after its second pass, with 7,904
+violations against 9,001 after run 22's second pass. The RTL's comment on the read combine was brought to it, with
 no change to the logic.
 
 6. Not run or open
