@@ -278,6 +278,15 @@ puts "leaves over $leaf_height um split: $split_leaves, with $split_buffers buff
 # late. The tree is therefore legalized first, and its cells stay fixed
 # while the chains added below are legalized around them.
 detailed_placement
+
+# Long wires of the tree are buffered before the trim, so that the trim
+# sees their buffers. Buffered after it, as up to run 23, two trunk nets
+# took three buffers, and the flops' spread on the estimate grew from the
+# trim's 16 ps between leaf means to 63 ps.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
 set tree_cells {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
