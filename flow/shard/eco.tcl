@@ -162,6 +162,27 @@ if {$step eq "repair"} {
     set block [ord::get_db_block]
     set_dont_use $kit_dont_use
     set_kit_rc
+
+    # A new net routed into the finished layout detours round the wires
+    # already there. In run 22's first round the new signal nets estimated
+    # over 5 fF came out of the router at 1.5 to 1.7 times their placement
+    # estimate (median), and a slew buffer's 22 fF net at 49 fF cost 265 ps
+    # at its loads. Nets that were there before and lost or gained pins
+    # came out at 1.0 to 1.1 times, as in the whole routed design. New
+    # signal nets are therefore estimated with the signal wire scaled by
+    # 1.6, and the rest with the kit's values.
+    set stream [open $kit_dir/setRC.tcl]
+    if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $stream] all wire_r wire_c]} {
+        error "no signal wire values in $kit_dir/setRC.tcl"
+    }
+    close $stream
+    proc signal_wire {scale} {
+        global kit_rc_scale wire_r wire_c
+        lassign $kit_rc_scale r_scale c_scale
+        set_wire_rc -signal -resistance [expr {$wire_r * $r_scale * $scale}] \
+            -capacitance [expr {$wire_c * $c_scale * $scale}]
+    }
+    set new_net_scale 1.6
     set_routing_layers -signal M2-M6 -clock M4-M6
     set_global_routing_layer_adjustment M2-M6 0.10
     set_global_routing_layer_adjustment M3 0.05
@@ -206,12 +227,20 @@ if {$step eq "repair"} {
         foreach corner {SS FF} {
             read_spef -corner $corner $::env(ECO_SPEF)
         }
+        set new_nets {}
         foreach net [[ord::get_db_block] getNets] {
             if {[$net isSpecial]} continue
             set name [$net getName]
-            if {[dict exists $before_net $name] && [dict get $before_net $name] eq [net_terms $net]} continue
+            if {![dict exists $before_net $name]} {
+                lappend new_nets $name
+                continue
+            }
+            if {[dict get $before_net $name] eq [net_terms $net]} continue
             est::estimate_parasitic_net [sta::find_net $name]
         }
+        signal_wire $::new_net_scale
+        foreach name $new_nets { est::estimate_parasitic_net [sta::find_net $name] }
+        signal_wire 1.0
     }
 
     # Hold cells are the holdN instances, and taps, fill and macros are no
@@ -430,15 +459,45 @@ if {$step eq "repair"} {
     lappend summary [figures_line "slew repaired" [timing_figures]]
 
     # ----------------------------------------------------------------------
+    # Hold in both modes
+    # ----------------------------------------------------------------------
+
+    # With scan_en and test_mode free, the scan hops are timed at the core
+    # clock next to the functional paths. Shift has the same clock tree,
+    # uncertainty and minimum port delays, so one repair serves both modes.
+    # The delay cells are otherwise barred by the kit's don't-use list, and
+    # the cap on added cells keeps the hold cells under their area limit.
+    # Hold is repaired ahead of setup: after it, on run 22's routed shard,
+    # it took the slow corner's setup from -35.0 to -60.0 ps, and from
+    # -23.9 to -69.9 ps in a trial with the new nets' scaled estimates.
+    # The setup passes then work round the hold cells, and a last hold
+    # pass, which keeps 10 ps of setup, takes back what they broke.
+    set hold_limit_pct 9.5
+    proc repair_hold {setup_margin percent label} {
+        global kit_dont_use summary
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+        if {[catch {repair_timing -hold -hold_margin 5 -setup_margin $setup_margin -max_buffer_percent $percent} message]} {
+            if {![string match *RSZ-0060* $message]} { error $message }
+            puts "hold repair stopped at its cell limit"
+        }
+        set_dont_use $kit_dont_use
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+        refresh_parasitics
+        lappend summary [figures_line $label [timing_figures]]
+    }
+    repair_hold 0 3 "hold repaired"
+
+    # ----------------------------------------------------------------------
     # Setup
     # ----------------------------------------------------------------------
 
     # Each pass sees the cells that it resizes on estimated wires, so it
     # stops short of its margin once the extracted wires are read again.
     # Passes go on until the slow corner keeps 5 ps. Buffer removal would
-    # take out hold cells on the critical paths. New nets come out of the
-    # router with up to 200 ps more than their estimate, so the second
-    # round only resizes cells.
+    # take out the hold cells. New nets come out of the router with up to
+    # 200 ps more than their estimate, so the second round only resizes
+    # cells.
     set setup_moves [expr {$round == 1 ? {} : {-skip_buffering -skip_gate_cloning}}]
     for {set pass 1} {$pass <= 4} {incr pass} {
         repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal {*}$setup_moves
@@ -448,27 +507,7 @@ if {$step eq "repair"} {
         if {[lindex [dict get $figures {SS setup}] 0] >= 5.0} break
     }
 
-    # ----------------------------------------------------------------------
-    # Hold in both modes
-    # ----------------------------------------------------------------------
-
-    # With scan_en and test_mode free, the scan hops are timed at the core
-    # clock next to the functional paths. Shift has the same clock tree,
-    # uncertainty and minimum port delays, so one repair serves both modes.
-    # The delay cells are otherwise barred by the kit's don't-use list, and
-    # the 3% cap keeps the hold cells under their area limit. The second
-    # round repairs what its resizing took back.
-    set hold_limit_pct 9.5
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 3} message]} {
-        if {![string match *RSZ-0060* $message]} { error $message }
-        puts "hold repair stopped at its cell limit"
-    }
-    set_dont_use $kit_dont_use
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    refresh_parasitics
-    lappend summary [figures_line "hold repaired" [timing_figures]]
+    repair_hold 10 1 "hold repaired again"
     set hold_share_after [hold_share]
     if {$hold_share_after > $hold_limit_pct} {
         error [format "hold cells take %.2f%% of the cell area, over %.1f%%" $hold_share_after $hold_limit_pct]
@@ -761,6 +800,8 @@ set clock_before [run_step clock_slew 4 clock_slew_routed [dict create ECO_DB $d
 set clock_leaves [dict get $clock_before leaves]
 lappend summary [format "routed, clock-pin slew at TT worst %.1f ps, %d leaves over %.1f" \
     [dict get $clock_before worst] [llength $clock_leaves] $clock_slew_limit]
+set candidates [list [dict create label routed database $database spef $spef figures $before \
+    clock [dict get $clock_before worst] violations $violation_bound]]
 for {set round 1} {$round <= 2} {incr round} {
     set drc_in [expr {$round == 1 ? "$build/route_drc.rpt" : "$build/eco_drc_[expr {$round - 1}].rpt"}]
     set repair [run_step repair 4 repair_$round [dict create ECO_ROUND $round \
@@ -787,7 +828,6 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set violations [dict get $route violations]
     lappend rounds [list $round $repair $route]
-    set last $round
 
     set database $build/eco_routed_$round.odb
     set spef     $build/eco_routed_$round.spef
@@ -802,6 +842,8 @@ for {set round 1} {$round <= 2} {incr round} {
     set clock_leaves [dict get $clock_after leaves]
     lappend summary [format "rerouted $round, clock-pin slew at TT worst %.1f ps, %d leaves over %.1f" \
         [dict get $clock_after worst] [llength $clock_leaves] $clock_slew_limit]
+    lappend candidates [dict create label "round $round" database $database spef $spef figures $after \
+        clock [dict get $clock_after worst] violations $violations paths $build/eco_paths_$round]
 
     # A second round runs while setup fails and the first round's wires
     # came out worse than its estimate, or while slew or clock-pin slew
@@ -814,46 +856,15 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # --------------------------------------------------------------------------
-# Report
-# --------------------------------------------------------------------------
-
-set report $build/eco_timing.rpt
-set file [open $report w]
-puts $file "ctu_shard post-route repair"
-puts $file ""
-puts $file "Worst and total negative slack in ps, pins over the slew limit. Rows named"
-puts $file "routed, extracted and rerouted are timed on extracted wires, the others on"
-puts $file "extracted wires with placement estimates for the changed nets."
-puts $file ""
-puts $file [format "%-24s  %17s  %17s  %17s  %17s  %5s" "" "SS setup" "FF setup" "SS hold" "FF hold" "slew"]
-foreach line $summary { puts $file $line }
-foreach entry $rounds {
-    lassign $entry round repair route
-    puts $file ""
-    puts $file "Round $round"
-    puts $file [format "  changed cells %d, changed nets %d, neighbouring nets routed again %d" \
-        [dict get $repair changed_cells] [dict get $repair changed_nets] [dict get $repair neighbour_nets]]
-    puts $file [format "  hold cells %.2f%% of cell area before, %.2f%% after" {*}[dict get $repair hold_share]]
-    puts $file [format "  router violations %d (route stage %d), %d nets routed" \
-        [dict get $route violations] $violation_bound [dict get $route nets]]
-    puts $file "  cells added"
-    dict for {master count} [dict get $repair added] { puts $file [format "    %-40s %5d" $master $count] }
-    puts $file "  cells resized"
-    dict for {swap count} [dict get $repair resized] { puts $file [format "    %-60s %5d" $swap $count] }
-}
-puts $file ""
-puts $file "Run time [expr {[clock seconds] - $start}] s"
-close $file
-foreach mode {func shift} {
-    exec cat $build/eco_paths_${last}_$mode.rpt >> $report
-}
-
-# --------------------------------------------------------------------------
-# Checks
+# Database kept
 # --------------------------------------------------------------------------
 
 # A check may lose margin as long as it still passes, but a failing one may
-# not get worse, and its total may not grow.
+# not get worse, and its total may not grow. A round that breaks this
+# against the routed input, leaves more router violations or more
+# clock-pin slew is not kept, and of the rounds that keep it the one with
+# the best slow-corner setup goes on. With none, the routed database goes
+# on unchanged and the report says so.
 proc worse {label before after} {
     set faults {}
     foreach key {{SS setup} {FF setup} {SS hold} {FF hold}} {
@@ -871,20 +882,71 @@ proc worse {label before after} {
     }
     return $faults
 }
-set faults {}
-foreach mode {func shift} {
-    lappend faults {*}[worse $mode [dict get $before $mode] [dict get $after $mode]]
+set kept [lindex $candidates 0]
+set verdicts {}
+foreach candidate [lrange $candidates 1 end] {
+    set faults {}
+    foreach mode {func shift} {
+        lappend faults {*}[worse $mode [dict get $before $mode] [dict get $candidate figures $mode]]
+    }
+    if {[dict get $candidate violations] > $violation_bound} {
+        lappend faults "the router left [dict get $candidate violations] violations, the route stage $violation_bound"
+    }
+    if {[dict get $candidate clock] > max([dict get $clock_before worst], $clock_slew_limit)} {
+        lappend faults [format "clock-pin slew at TT %.1f ps, was %.1f" [dict get $candidate clock] [dict get $clock_before worst]]
+    }
+    set label [dict get $candidate label]
+    if {[llength $faults]} {
+        lappend verdicts "$label not kept: [join $faults {; }]"
+        continue
+    }
+    lappend verdicts "$label passes against the routed input"
+    set best [lindex [dict get $kept figures func {SS setup}] 0]
+    if {[lindex [dict get $candidate figures func {SS setup}] 0] >= $best} { set kept $candidate }
 }
-if {$violations > $violation_bound} {
-    lappend faults "the router left $violations violations, the route stage $violation_bound"
-}
-if {[dict get $clock_after worst] > max([dict get $clock_before worst], $clock_slew_limit)} {
-    lappend faults [format "clock-pin slew at TT %.1f ps, was %.1f" [dict get $clock_after worst] [dict get $clock_before worst]]
-}
-foreach line $summary { puts $line }
-puts "router violations $violations, route stage $violation_bound"
-if {[llength $faults]} { error "eco failed: [join $faults {; }]" }
+lappend verdicts "kept: [dict get $kept label]"
 
-file copy -force $database $build/eco.odb
-file copy -force $spef     $build/eco.spef
+# --------------------------------------------------------------------------
+# Report
+# --------------------------------------------------------------------------
+
+set report $build/eco_timing.rpt
+set file [open $report w]
+puts $file "ctu_shard post-route repair"
+puts $file ""
+puts $file "Worst and total negative slack in ps, pins over the slew limit. Rows named"
+puts $file "routed, extracted and rerouted are timed on extracted wires, the others on"
+puts $file "extracted wires with placement estimates for the changed nets."
+puts $file ""
+puts $file [format "%-24s  %17s  %17s  %17s  %17s  %5s" "" "SS setup" "FF setup" "SS hold" "FF hold" "slew"]
+foreach line $summary { puts $file $line }
+puts $file ""
+foreach line $verdicts { puts $file $line }
+foreach entry $rounds {
+    lassign $entry round repair route
+    puts $file ""
+    puts $file "Round $round"
+    puts $file [format "  changed cells %d, changed nets %d, neighbouring nets routed again %d" \
+        [dict get $repair changed_cells] [dict get $repair changed_nets] [dict get $repair neighbour_nets]]
+    puts $file [format "  hold cells %.2f%% of cell area before, %.2f%% after" {*}[dict get $repair hold_share]]
+    puts $file [format "  router violations %d (route stage %d), %d nets routed" \
+        [dict get $route violations] $violation_bound [dict get $route nets]]
+    puts $file "  cells added"
+    dict for {master count} [dict get $repair added] { puts $file [format "    %-40s %5d" $master $count] }
+    puts $file "  cells resized"
+    dict for {swap count} [dict get $repair resized] { puts $file [format "    %-60s %5d" $swap $count] }
+}
+puts $file ""
+puts $file "Run time [expr {[clock seconds] - $start}] s"
+close $file
+if {[dict exists $kept paths]} {
+    foreach mode {func shift} {
+        exec cat [dict get $kept paths]_$mode.rpt >> $report
+    }
+}
+
+foreach line $summary { puts $line }
+foreach line $verdicts { puts $line }
+file copy -force [dict get $kept database] $build/eco.odb
+file copy -force [dict get $kept spef]     $build/eco.spef
 puts "eco stage: [expr {[clock seconds] - $start}] s"
