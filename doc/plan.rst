@@ -274,7 +274,8 @@ clock-tree report.
 
 Inside the shard, the tree builder gives each payload gate a tree of its
 own, which comes out about 20 ps ahead of the ungated flops, and its leaves
-spread over about 60 ps. The shard's tree stage therefore delays each early
+spread over about 60 ps. The shard's tree stage first buffers the tree's long wires, so that the
+trim below sees those buffers, and then delays each early
 gate to the ungated flops, then each early leaf net to the latest leaf, in
 steps of one small buffer, and restitches the scan chains so that most
 hops stay on one leaf net. The SRAMs are fed from above the leaves, because
@@ -285,7 +286,7 @@ leaves' means spread 80 ps (run 21), so the post-route repair balances
 them again on the extracted wires: each leaf moves toward the median of
 the flop leaves' means, and each SRAM toward that median less 30 ps, by
 taking buffers out of a late leaf's chain or adding them in front of an
-early leaf's driver, before the repair's setup and hold passes. The budget below is counted at SS with 5% OCV, as the
+early leaf's driver, before the repair's hold and setup passes. The budget below is counted at SS with 5% OCV, as the
 midpoint of early and late arrival.
 
 .. table:: Clock budget at SS
@@ -409,7 +410,10 @@ flops (46%) would still be clocked, which alone could break the 15% limit.
 The payload gates close that gap. When idle, only the valid bits, pointers,
 credit counters, enable registers, synchronizers and the AXI slave remain
 clocked, a few hundred flops (estimate), together with the tree down to the
-gates. Idle power is measured for each level from the testbench's idle and
+gates. The delay chains that trim the top's branches stand in front of the
+payload gates and toggle when idle, so they are built from the kit's delay
+cells, which give two to four times a small buffer's delay for less power
+than one. Idle power is measured for each level from the testbench's idle and
 workload runs on the routed design.
 
 6. Floorplan

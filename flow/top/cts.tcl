@@ -353,23 +353,63 @@ dict for {sram pins} $sram_pins {
 # Trim of the top's branches
 # --------------------------------------------------------------------------
 
+# Long wires of the tree are buffered before the trim, so that the trim
+# sees their buffers. Buffered after it, as up to run 19, the strip's
+# trunk took three buffers in two nets, and on run 19's placement the
+# flops' spread at SS on the estimate came to 77.9 ps against the trim's
+# 17 ps between branch means. Buffered before it, the spread was 50.7 ps.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
 # Puts a chain of buffers in front of pins that share a net, and returns
-# the input pin of the chain's first buffer. Without a master named, the
-# buffer next to the pins is a clock buffer where it drives several pins or
-# a wire of more than 10 um, and the rest are small delay buffers. The
-# command adds a number to the names that it is given.
+# the input pin of the chain's first buffer. The count is in delays of a
+# small buffer. Without a master named, the buffer next to the pins is a
+# clock buffer where it drives several pins or a wire of more than 10 um,
+# and the rest of the count is made of the kit's delay cells. The command
+# adds a number to the names that it is given.
 set delay_buffer BUFx2_ASAP7_75t_L
 set chain_index  0
+
+# On run 19's routed top the chains' 1,214 BUFx2, which toggle in front
+# of the closed payload gates, drew 1.94 mW at TT, against 8.18 mW for the
+# whole top in the idle run. Alone in a chain at SS, HB2, HB3 and HB4 give
+# 1.9, 2.9 and 3.9 times the delay of a BUFx2 for 0.58, 0.67 and 0.76
+# times its power at TT, and their output slew stays under 30 ps. Each is
+# counted as the next whole number of BUFx2, so that a chain falls short
+# rather than passes its target. On run 19's placement the chains then
+# held 342 BUFx2 and 248 delay cells against 1,016 BUFx2, and the ungated
+# tree drew 4.60 mW against 5.33 mW.
+set delay_cells [list 4 HB4xp67_ASAP7_75t_L 3 HB3xp67_ASAP7_75t_L 2 HB2xp67_ASAP7_75t_L 1 $delay_buffer]
+proc delay_masters {count} {
+    global delay_cells
+    set masters {}
+    foreach {units master} $delay_cells {
+        while {$count >= $units} {
+            lappend masters $master
+            incr count -$units
+        }
+    }
+    return $masters
+}
+
 proc delay_chain {pins count x y {master ""}} {
-    global clock_buffer delay_buffer chain_index
+    global clock_buffer chain_index
     set block [ord::get_db_block]
     lassign [[$block findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
     set reach [expr {abs([ord::dbu_to_microns $pin_x] - $x) + abs([ord::dbu_to_microns $pin_y] - $y)}]
-    for {set i 0} {$i < $count} {incr i} {
-        set cell $master
-        if {$cell eq ""} {
-            set cell [expr {$i == 0 && ([llength $pins] > 1 || $reach > 10) ? $clock_buffer : $delay_buffer}]
+    if {$master ne ""} {
+        set masters [lrepeat $count $master]
+    } else {
+        set masters {}
+        if {$count > 0 && ([llength $pins] > 1 || $reach > 10)} {
+            lappend masters $clock_buffer
+            incr count -1
         }
+        lappend masters {*}[delay_masters $count]
+    }
+    foreach cell $masters {
         insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
             -buffer_name clkbuf_delay_$chain_index -net_name clknet_delay_$chain_index
         set buffer [[[$block findITerm [lindex $pins 0]] getNet] getFirstOutput]
@@ -402,6 +442,7 @@ proc flops_below {net} {
 
 # A branch is a payload gate with every flop behind it, the flops on one
 # leaf net, or one SRAM's clock pins. Each is delayed at its own input.
+# The walk passes the tree's buffers and those on its long wires.
 set branches {}
 set pending  [list $clock_net]
 while {[llength $pending]} {
@@ -414,7 +455,7 @@ while {[llength $pending]} {
         set inst   [$term getInst]
         set master [[$inst getMaster] getName]
         set pin    [$inst getName]/[[$term getMTerm] getName]
-        if {$master eq $clock_buffer} {
+        if {[string match BUF* $master]} {
             lappend pending [[$inst findITerm Y] getNet]
         } elseif {[string match SDFH* $master]} {
             lappend flops $pin
@@ -456,7 +497,9 @@ proc branch_means {branches} {
 # then trimmed every other branch to it, so the latest crept up by about
 # 10 ps a pass. Each pass learns the buffer's delay from the one before.
 # Against the routed shard's views the passes added 652, 107, 78, 60 and 5
-# buffers, so up to eight passes are allowed.
+# buffers, so up to eight passes were allowed. With delay cells, on run
+# 19's placement, the last pass that added none was the eighth, so twelve
+# are allowed.
 set buffer_delay 20.0
 set report       {}
 set counts       {}
@@ -492,7 +535,7 @@ for {set pass 0} {1} {incr pass} {
         $pass [llength $known] [tcl::mathfunc::min {*}$known] $target $buffer_delay $added]
     puts [lindex $report end]
     if {$added == 0} break
-    if {$pass == 7} { error "branches not trimmed in 8 passes" }
+    if {$pass == 11} { error "branches not trimmed in 12 passes" }
     set previous $means
     estimate_parasitics -placement
 }
