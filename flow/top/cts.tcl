@@ -443,13 +443,18 @@ proc flops_below {net} {
 # A branch is a payload gate with every flop behind it, the flops on one
 # leaf net, or one SRAM's clock pins. Each is delayed at its own input.
 # The walk passes the tree's buffers and those on its long wires.
+# A leaf net that reaches flops alone is delayed at its buffer's input, so
+# that the buffer goes on driving its flops. A chain at the flops' pins
+# needs a clock buffer of its own next to them, and on run 19's placement
+# the 82 such buffers drew 0.97 mW at TT when idle.
 set branches {}
 set pending  [list $clock_net]
 while {[llength $pending]} {
     set pending [lassign $pending net]
-    set flops {}
-    set names {}
-    set srams {}
+    set flops  {}
+    set names  {}
+    set srams  {}
+    set others 0
     foreach term [$net getITerms] {
         if {[[$term getMTerm] getIoType] ne "INPUT"} continue
         set inst   [$term getInst]
@@ -457,19 +462,26 @@ while {[llength $pending]} {
         set pin    [$inst getName]/[[$term getMTerm] getName]
         if {[string match BUF* $master]} {
             lappend pending [[$inst findITerm Y] getNet]
+            incr others
         } elseif {[string match SDFH* $master]} {
             lappend flops $pin
             lappend names [$inst getName]
         } elseif {[[$inst getMaster] isBlock]} {
             lappend srams $pin
+            incr others
         } elseif {[string match ICG* $master]} {
             lappend branches [list [list $pin] [flops_below [[$inst findITerm GCLK] getNet]] {} $term]
+            incr others
         } else {
             error "$pin is on the clock tree and is no buffer, flop, gate or SRAM"
         }
     }
-    if {[llength $flops]} {
-        lappend branches [list $flops $names {} [$net getFirstOutput]]
+    set driver [$net getFirstOutput]
+    if {[llength $flops] && !$others && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set input [[$driver getInst] findITerm A]
+        lappend branches [list [list [[$driver getInst] getName]/A] $names {} $input]
+    } elseif {[llength $flops]} {
+        lappend branches [list $flops $names {} $driver]
     }
     if {[llength $srams]} {
         lappend branches [list $srams {} $srams [$net getFirstOutput]]
