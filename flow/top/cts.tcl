@@ -520,7 +520,13 @@ estimate_parasitics -placement
 for {set pass 0} {1} {incr pass} {
     set means  [branch_means $branches]
     set known  [lsearch -all -inline -not -exact $means ""]
-    set target [tcl::mathfunc::max {*}$known]
+    set latest [tcl::mathfunc::max {*}$known]
+
+    # A chain of delay cells can take its branch a few ps past the latest
+    # one. With a target that followed the latest branch, a trial on run
+    # 19's placement crept from 477.6 to 487.3 ps and still added buffers
+    # after 12 passes, so the target is the first pass's latest branch.
+    if {$pass == 0} { set target $latest }
 
     set steps {}
     foreach count $counts before $previous after $means {
@@ -543,8 +549,8 @@ for {set pass 0} {1} {incr pass} {
     }
     set branches $next
     set added    [tcl::mathop::+ {*}$counts]
-    lappend report [format "trim pass %d  branches %3d  means %6.1f to %6.1f ps  buffer %4.1f ps  buffers added %4d" \
-        $pass [llength $known] [tcl::mathfunc::min {*}$known] $target $buffer_delay $added]
+    lappend report [format "trim pass %d  branches %3d  means %6.1f to %6.1f ps  target %6.1f ps  buffer %4.1f ps  buffers added %4d" \
+        $pass [llength $known] [tcl::mathfunc::min {*}$known] $latest $target $buffer_delay $added]
     puts [lindex $report end]
     if {$added == 0} break
     if {$pass == 11} { error "branches not trimmed in 12 passes" }
