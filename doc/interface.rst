@@ -585,6 +585,8 @@ its lane's result port after edge 16, a latency of 16 cycles against the
 specification's limit of 18. With flows spread over the four shards each lane
 sustains one request per cycle. When both lanes send to one shard, with lines
 spread over its banks, the shard sustains one request per cycle in total.
+Its arbiter then grants the two lanes in turn, so that each lane gets half
+of the shard's requests (at least 45% of them over 700 cycles).
 When every request goes to one bank, throughput falls to one request in two
 cycles, for which there is no target.
 

@@ -1708,6 +1708,8 @@ module ctu_tb;
   task automatic test_one_shard();
     int percent;
     int earlier;
+    int lane_earlier [2];
+    int lane_share;
 
     cycle_limit = 8000;
     power_up();
@@ -1720,12 +1722,23 @@ module ctu_tb;
       fill_pool(256, 12'h003, 12'(shard));
       start_traffic();
       wait_cycles(100);
-      earlier = window_accepted[0] + window_accepted[1];
+      earlier         = window_accepted[0] + window_accepted[1];
+      lane_earlier[0] = window_accepted[0];
+      lane_earlier[1] = window_accepted[1];
       measure_phase(700);
       percent = (window_accepted[0] + window_accepted[1] - earlier) * 100 / 700;
       $display("shard %0d: %0d%% of cycles with a request accepted", shard, percent);
       if (percent < 98)
         fail($sformatf("shard %0d took %0d%% with both lanes on it, below 98%%", shard, percent));
+
+      // the arbiter alternates, so each lane gets half of the shard
+      for (int lane = 0; lane < 2; lane++) begin
+        lane_share = (window_accepted[lane] - lane_earlier[lane]) * 100
+                   / (window_accepted[0] + window_accepted[1] - earlier);
+        if (lane_share < 45)
+          fail($sformatf("shard %0d gave lane %0d %0d%% of its requests with both lanes on it, below 45%%",
+                         shard, lane, lane_share));
+      end
     end
 
     percent = (window_accepted[0] + window_accepted[1]) * 100 / window_edges;

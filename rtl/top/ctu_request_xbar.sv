@@ -90,29 +90,67 @@ module ctu_request_xbar #(
   // X2 arbiter and launch register
   // ==========================================================================
 
-  logic [1:0]   head_valid [4];
-  logic [3:0]   favour_host;
-  logic [3:0]   grant_host;
-  logic [3:0]   issue;
-  logic [194:0] head_data  [4];
+  // The grant and the head's entry selects are registered from the next
+  // state of the counts, the pointers and the turn, so that the launch
+  // register's 195-bit select starts at flops. Decoded from the counts in
+  // the same cycle, they were the top's worst setup paths at global route.
+  logic [1:0]             head_valid  [4];
+  logic [3:0]             favour_host;
+  logic [3:0]             grant_host;
+  logic [3:0]             issue;
+  logic [194:0]           head_data   [4];
+  logic [QUEUE_DEPTH-1:0] head_select [4][2];
+
+  logic [2:0]             next_count  [4][2];
+  logic [QUEUE_DEPTH-1:0] next_read   [4][2];
+  logic [1:0]             next_valid  [4];
+  logic [3:0]             next_favour;
+  logic [3:0]             next_grant;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      head_valid[s][0] = queue_count[s][0] != 3'd0;
-      head_valid[s][1] = queue_count[s][1] != 3'd0;
-      grant_host[s]    = head_valid[s][1] && (!head_valid[s][0] || favour_host[s]);
-
       // The shard's registered ready of this cycle covers a request in the next.
-      issue[s]         = (head_valid[s] != 2'd0) && station_free[s] && shard_req_ready[s];
+      issue[s] = (head_valid[s] != 2'd0) && station_free[s] && shard_req_ready[s];
 
-      pop[s][0]        = issue[s] && !grant_host[s];
-      pop[s][1]        = issue[s] && grant_host[s];
+      pop[s][0] = issue[s] && !grant_host[s];
+      pop[s][1] = issue[s] && grant_host[s];
 
-      head_data[s]     = '0;
+      head_data[s] = '0;
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
         head_data[s] = head_data[s]
-                     | ({195{!grant_host[s] && queue_read[s][0][e]}} & queue_data[s][0][e])
-                     | ({195{grant_host[s] && queue_read[s][1][e]}} & queue_data[s][1][e]);
+                     | ({195{head_select[s][0][e]}} & queue_data[s][0][e])
+                     | ({195{head_select[s][1][e]}} & queue_data[s][1][e]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int l = 0; l < 2; l++) begin
+        next_count[s][l] = queue_count[s][l] + {2'd0, push[s][l]} - {2'd0, pop[s][l]};
+        next_read[s][l]  = pop[s][l] ? {queue_read[s][l][QUEUE_DEPTH-2:0], queue_read[s][l][QUEUE_DEPTH-1]}
+                                     : queue_read[s][l];
+        next_valid[s][l] = next_count[s][l] != 3'd0;
+      end
+      next_favour[s] = issue[s] ? !grant_host[s] : favour_host[s];
+      next_grant[s]  = next_valid[s][1] && (!next_valid[s][0] || next_favour[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      for (int s = 0; s < 4; s++) begin
+        head_valid[s]     <= 2'd0;
+        grant_host[s]     <= 1'b0;
+        head_select[s][0] <= QUEUE_DEPTH'(1);
+        head_select[s][1] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        head_valid[s]     <= next_valid[s];
+        grant_host[s]     <= next_grant[s];
+        head_select[s][0] <= next_read[s][0] & {QUEUE_DEPTH{!next_grant[s]}};
+        head_select[s][1] <= next_read[s][1] & {QUEUE_DEPTH{next_grant[s]}};
       end
     end
   end
@@ -127,9 +165,7 @@ module ctu_request_xbar #(
       host_credit_return <= 4'd0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (issue[s]) begin
-          favour_host[s] <= !grant_host[s];
-        end
+        favour_host[s] <= next_favour[s];
         net_credit_return[s]  <= pop[s][0];
         host_credit_return[s] <= pop[s][1];
       end
@@ -190,7 +226,10 @@ module ctu_request_xbar #(
       for (int s = 0; s < 4; s++) begin
         for (int l = 0; l < 2; l++) begin
           assert (!(push[s][l] && queue_count[s][l] == 3'(QUEUE_DEPTH)));
+          assert (head_valid[s][l] == (queue_count[s][l] != 3'd0));
+          assert (head_select[s][l] == (queue_read[s][l] & {QUEUE_DEPTH{grant_host[s] == (l == 1)}}));
         end
+        assert (grant_host[s] == (head_valid[s][1] && (!head_valid[s][0] || favour_host[s])));
       end
     end
   end
