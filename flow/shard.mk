@@ -87,7 +87,7 @@ shard-cts: $(SHARD_BUILD)/cts.odb
 shard-grt: $(SHARD_BUILD)/grt.odb
 
 $(SHARD_BUILD)/cts.inputs: $(SHARD_BUILD)/place.odb flow/shard/cts.tcl flow/common.tcl flow/checks.tcl flow/clock_arrival.tcl flow/scan_order.tcl constraints/ctu_shard_func.sdc
-$(SHARD_BUILD)/grt.inputs: $(SHARD_BUILD)/cts.odb flow/shard/grt.tcl flow/common.tcl flow/checks.tcl constraints/ctu_shard_func.sdc
+$(SHARD_BUILD)/grt.inputs: $(SHARD_BUILD)/cts.odb flow/shard/grt.tcl flow/common.tcl flow/checks.tcl flow/clock_balance.tcl constraints/ctu_shard_func.sdc
 
 # --------------------------------------------------------------------------
 # Detailed route, post-route repair, fill, extraction and GDS
@@ -103,7 +103,7 @@ shard-gds:   $(SHARD_BUILD)/final.gds
 $(SHARD_BUILD)/route.inputs:   $(SHARD_BUILD)/grt.odb flow/shard/route.tcl flow/common.tcl
 $(SHARD_BUILD)/extract.inputs: $(SHARD_BUILD)/route.odb flow/extract.tcl flow/common.tcl
 $(SHARD_BUILD)/eco.inputs:     $(SHARD_BUILD)/route.odb $(SHARD_BUILD)/route.spef $(SHARD_BUILD)/route_drc.rpt \
-                               flow/shard/eco.tcl flow/extract.tcl flow/common.tcl flow/checks.tcl \
+                               flow/shard/eco.tcl flow/extract.tcl flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
                                constraints/ctu_shard_func.sdc constraints/ctu_shard_shift.sdc
 $(SHARD_BUILD)/final.inputs:   $(SHARD_BUILD)/eco.odb flow/shard/final.tcl flow/common.tcl flow/checks.tcl constraints/ctu_shard_func.sdc
 $(SHARD_BUILD)/gds.inputs:     $(SHARD_BUILD)/final.odb scripts/stream_gds.py

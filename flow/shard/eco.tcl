@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/../checks.tcl
+source [file dirname [info script]]/../clock_balance.tcl
 
 set build  $::env(SHARD_BUILD)
 set script [file normalize [info script]]
@@ -265,109 +266,15 @@ if {$step eq "repair"} {
     # Clock leaves balanced on the extracted wires
     # ----------------------------------------------------------------------
 
-    # The tree stage trims each leaf with a private chain of delay buffers
-    # to equal means on the placement estimate. On run 21's routed shard
-    # the leaves' means at SS spread 410.9 to 490.5 ps where the trim left
-    # 408.5 to 427.7, and with the SRAMs at 393.7 to 428.7 ps the shard's
-    # own sinks spanned 99 ps, which leaves the top nothing of the 100 ps
-    # skew limit. The late leaves were mostly those with three chain
-    # buffers and the early ones those with none to two. Each leaf here
-    # moves toward the median of the flop leaves' means, the SRAMs toward
-    # that median less their 30 ps lead: a late leaf loses buffers of its
-    # private chain, an early one gains buffers in front of its driver,
-    # one for each buffer delay measured on the chains, rounded. The
-    # setup and hold repairs below see the new arrivals.
-    set chain_cell BUFx2_ASAP7_75t_SL
-    set sram_lead  30.0
-    proc pin_arrival {iterm} {
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        return [get_property $pin arrival_max_rise]
-    }
-    proc input_loads {net} {
-        set loads {}
-        foreach term [$net getITerms] { if {[$term isInputSignal]} { lappend loads $term } }
-        return $loads
-    }
-    set leaves {}
-    set stage_delays {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {BUFx16f_ASAP7_75t_SL}} continue
-        set times {}
-        set kind  {}
-        foreach term [input_loads $net] {
-            set master [[$term getInst] getMaster]
-            if {[string match SDFH* [$master getName]]} {
-                set kind flops
-            } elseif {[$master isBlock]} {
-                set kind sram
-            } else {
-                set times {}
-                break
-            }
-            lappend times [pin_arrival $term]
-        }
-        if {![llength $times]} continue
-        # The private chain: delay buffers, each the only load of its input
-        set chain {}
-        set up [[[$driver getInst] findITerm A] getNet]
-        while {1} {
-            set feed [$up getFirstOutput]
-            if {$feed eq "NULL" || [[[$feed getInst] getMaster] getName] ne $chain_cell} break
-            if {[llength [input_loads $up]] != 1} break
-            lappend chain [$feed getInst]
-            lappend stage_delays [expr {[pin_arrival [[$feed getInst] findITerm A]] - [pin_arrival $feed]}]
-            set up [[[$feed getInst] findITerm A] getNet]
-        }
-        lappend leaves [list [$driver getInst] $kind [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $chain]
-    }
-    set flop_means [lsort -real [lmap leaf $leaves { if {[lindex $leaf 1] ne "flops"} continue; lindex $leaf 2 }]]
-    set median [lindex $flop_means [expr {[llength $flop_means] / 2}]]
-    if {![llength $stage_delays]} { error "no clock leaf has a delay chain" }
-    set stage_delay [expr {-[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
-    set removed 0
-    set inserted 0
-    set balance_index 0
-    foreach leaf $leaves {
-        lassign $leaf driver kind mean chain
-        set target [expr {$kind eq "sram" ? $median - $sram_lead : $median}]
-        set count [expr {round(($target - $mean) / $stage_delay)}]
-        if {$count < 0} {
-            # The chain's buffers nearest the driver go first: each one's
-            # loads move to its input net.
-            foreach stage [lrange $chain 0 [expr {min(-$count, [llength $chain]) - 1}]] {
-                set in  [[$stage findITerm A] getNet]
-                set out [[$stage findITerm Y] getNet]
-                foreach term [input_loads $out] {
-                    $term disconnect
-                    $term connect $in
-                }
-                odb::dbInst_destroy $stage
-                odb::dbNet_destroy $out
-                incr removed
-            }
-        }
-        for {set i 0} {$i < $count} {incr i} {
-            set input [$driver findITerm A]
-            set in    [$input getNet]
-            set stage [odb::dbInst_create $block [[ord::get_db] findMaster $chain_cell] clkbuf_balance_${round}_$balance_index]
-            set out   [odb::dbNet_create $block clknet_balance_${round}_$balance_index]
-            $out setSigType CLOCK
-            [$stage findITerm A] connect $in
-            [$stage findITerm Y] connect $out
-            $input disconnect
-            $input connect $out
-            lassign [$input getAvgXY] found x y
-            $stage setLocation $x $y
-            $stage setPlacementStatus PLACED
-            incr balance_index
-            incr inserted
-        }
-    }
-    puts [format "clock leaves balanced to %.1f ps (SRAMs %.1f ps): buffer %.1f ps, %d removed, %d added, flop leaf means %.1f to %.1f ps before" \
-        $median [expr {$median - $sram_lead}] $stage_delay $removed $inserted [lindex $flop_means 0] [lindex $flop_means end]]
-    set clock_balance [dict create median $median removed $removed added $inserted]
+    # On run 21's routed shard the leaves' means at SS spread 410.9 to
+    # 490.5 ps where the tree stage's trim left 408.5 to 427.7, and with the
+    # SRAMs at 393.7 to 428.7 ps the shard's own sinks spanned 99 ps, which
+    # leaves the top nothing of the 100 ps skew limit. The leaves are moved
+    # toward the median leaf on the extracted wires, and the setup and hold
+    # repairs below see the new arrivals.
+    set clock_balance [clock_balance::leaves $round 30.0]
+    set removed  [dict get $clock_balance removed]
+    set inserted [dict get $clock_balance added]
 
     # ----------------------------------------------------------------------
     # Clock leaves over the slew limit, split in two
@@ -431,10 +338,10 @@ if {$step eq "repair"} {
     set sram_times {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
-        foreach term [input_loads $net] {
+        foreach term [clock_balance::input_loads $net] {
             set master [[$term getInst] getMaster]
-            if {[string match SDFH* [$master getName]]} { lappend flop_times [pin_arrival $term] }
-            if {[$master isBlock]} { lappend sram_times [pin_arrival $term] }
+            if {[string match SDFH* [$master getName]]} { lappend flop_times [clock_balance::pin_arrival $term] }
+            if {[$master isBlock]} { lappend sram_times [clock_balance::pin_arrival $term] }
         }
     }
     lappend summary [format "clock arrivals at SS, estimate: flops %.1f to %.1f ps, SRAMs %.1f to %.1f ps" \
@@ -859,51 +766,42 @@ for {set round 1} {$round <= 2} {incr round} {
 # Database kept
 # --------------------------------------------------------------------------
 
-# A check may lose margin as long as it still passes, but a failing one may
-# not get worse, and its total may not grow. A round that breaks this
-# against the routed input, leaves more router violations or more
-# clock-pin slew is not kept, and of the rounds that keep it the one with
-# the best slow-corner setup goes on. With none, the routed database goes
-# on unchanged and the report says so.
-proc worse {label before after} {
-    set faults {}
-    foreach key {{SS setup} {FF setup} {SS hold} {FF hold}} {
-        lassign [dict get $before $key] worst_before total_before
-        lassign [dict get $after $key] worst_after total_after
-        if {$worst_after < 0 && $worst_after < $worst_before - 0.05} {
-            lappend faults [format "%s %s worst slack %.1f ps, was %.1f" $label $key $worst_after $worst_before]
-        }
-        if {$total_after < $total_before - 0.05} {
-            lappend faults [format "%s %s total slack %.1f ps, was %.1f" $label $key $total_after $total_before]
-        }
-    }
-    if {[dict get $after slew] > [dict get $before slew]} {
-        lappend faults "$label slew violations [dict get $after slew], were [dict get $before slew]"
-    }
-    return $faults
-}
-set kept [lindex $candidates 0]
-set verdicts {}
-foreach candidate [lrange $candidates 1 end] {
-    set faults {}
+# A hold, slew or router miss breaks the part at any clock and a setup miss
+# only at this one, so each candidate, the routed database among them, is
+# ranked first by how many of those checks it misses (hold at either
+# corner in either mode, slew, clock-pin slew over the split limit, router
+# violations over the route stage's count), then by its slow-corner setup,
+# worst and then total. Run 23's routed shard missed FF hold by 55.0 ps on
+# 82 slew pins at -25.3 ps of setup, and a round that clears those at some
+# cost in setup goes on.
+proc misses {candidate} {
+    global violation_bound clock_slew_limit
+    set failed {}
     foreach mode {func shift} {
-        lappend faults {*}[worse $mode [dict get $before $mode] [dict get $candidate figures $mode]]
+        set figures [dict get $candidate figures $mode]
+        foreach key {{SS hold} {FF hold}} {
+            if {[lindex [dict get $figures $key] 0] < 0} { lappend failed "$mode $key" }
+        }
+        if {[dict get $figures slew] > 0} { lappend failed "$mode slew" }
     }
-    if {[dict get $candidate violations] > $violation_bound} {
-        lappend faults "the router left [dict get $candidate violations] violations, the route stage $violation_bound"
-    }
-    if {[dict get $candidate clock] > max([dict get $clock_before worst], $clock_slew_limit)} {
-        lappend faults [format "clock-pin slew at TT %.1f ps, was %.1f" [dict get $candidate clock] [dict get $clock_before worst]]
-    }
-    set label [dict get $candidate label]
-    if {[llength $faults]} {
-        lappend verdicts "$label not kept: [join $faults {; }]"
-        continue
-    }
-    lappend verdicts "$label passes against the routed input"
-    set best [lindex [dict get $kept figures func {SS setup}] 0]
-    if {[lindex [dict get $candidate figures func {SS setup}] 0] >= $best} { set kept $candidate }
+    if {[dict get $candidate clock] > $clock_slew_limit} { lappend failed "clock-pin slew" }
+    if {[dict get $candidate violations] > $violation_bound} { lappend failed "router violations" }
+    return $failed
 }
+set verdicts {}
+set ranked   {}
+foreach candidate $candidates {
+    set failed [misses $candidate]
+    lassign [dict get $candidate figures func {SS setup}] worst total
+    lappend ranked [list [llength $failed] [expr {-$worst}] [expr {-$total}] $candidate]
+    lappend verdicts [format "%-10s misses %d (%s), SS setup %.1f ps, total %.1f ps" [dict get $candidate label] \
+        [llength $failed] [join $failed {, }] $worst $total]
+}
+# Tcl's sort is stable, so the keys are sorted last to first.
+set ranked [lsort -real -index 2 $ranked]
+set ranked [lsort -real -index 1 $ranked]
+set ranked [lsort -integer -index 0 $ranked]
+set kept   [lindex $ranked 0 3]
 lappend verdicts "kept: [dict get $kept label]"
 
 # --------------------------------------------------------------------------
@@ -947,6 +845,11 @@ if {[dict exists $kept paths]} {
 
 foreach line $summary { puts $line }
 foreach line $verdicts { puts $line }
+# A copy keeps its source's date, and a routed database kept as it is
+# would then look older than the stage's inputs, so that make runs the
+# stage again, as it did after run 23's stage.
 file copy -force [dict get $kept database] $build/eco.odb
 file copy -force [dict get $kept spef]     $build/eco.spef
+file mtime $build/eco.odb  [clock seconds]
+file mtime $build/eco.spef [clock seconds]
 puts "eco stage: [expr {[clock seconds] - $start}] s"
