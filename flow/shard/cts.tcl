@@ -299,11 +299,16 @@ foreach inst [$block getInsts] {
 set delay_buffer BUFx2_ASAP7_75t_SL
 set chain_index  0
 
+# A chain stands at its branch's driver, and in run 23 the BUFx2 next to
+# a lone flop 135 um away gave that flop's clock pin 139.9 ps of slew at
+# TT, so a clock buffer also drives any wire of more than 10 um.
 proc delay_chain {pins count x y} {
     global clock_buffer delay_buffer chain_index
     set block [ord::get_db_block]
+    lassign [[$block findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
+    set reach [expr {abs([ord::dbu_to_microns $pin_x] - $x) + abs([ord::dbu_to_microns $pin_y] - $y)}]
     for {set i 0} {$i < $count} {incr i} {
-        set cell [expr {$i == 0 && [llength $pins] > 1 ? $clock_buffer : $delay_buffer}]
+        set cell [expr {$i == 0 && ([llength $pins] > 1 || $reach > 10) ? $clock_buffer : $delay_buffer}]
         insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
             -buffer_name clkbuf_delay_$chain_index -net_name clknet_delay_$chain_index
         set buffer [[[$block findITerm [lindex $pins 0]] getNet] getFirstOutput]
