@@ -56,6 +56,7 @@ final in run 10), macros excluded.
    20    ctu_top    30e44ed     fill, trial  -34.3      -203.8     -0.4 FF   17     0       n/m
    21    ctu_shard  ba9d24e     detail rte   -106.6     -5,740.1   -42.5 FF  0      0       4,711
    22    ctu_shard  27d8bfc     detail rte   -73.3      -3,774.3   -44.2 FF  0      1       4,697
+   23    ctu_shard  27d8bfc     sign-off     -25.3      -371.7     -55.0 FF  0      1       4,560
    ====  =========  ==========  ===========  =========  =========  ========  =====  ======  ==========
 
 Run 14a's and run 15's figures are the sign-off command's, run 14b's and
@@ -81,7 +82,9 @@ slew check (runs/21_shard_tree_and_read_combine.rst, section 3.2). Run
 22's shard row is of the same kind, from a route that left one marker
 after its 30 passes; its post-route repair failed on its own setup and
 clock-pin slew checks (runs/22_shard_select_and_routed_balance.rst,
-section 3.2). The top of run 14 used run 14a's views and a tree variant that
+section 3.2). Run 23's shard row is the sign-off command's figures of its
+routed layout, which its post-route repair kept unchanged; its area is the
+command's cell area (runs/23_shard_floorplan_and_tree.rst). The top of run 14 used run 14a's views and a tree variant that
 was withdrawn (runs/14_shard_closure.rst, section 6).
 
 The column "RTL at" names the commit that holds the RTL of the run. The

@@ -89,9 +89,32 @@ took the global route from -52.6 to -40.5 ps of setup, with 11% less wire
 and a third fewer hold cells after the tree (run 22, section 5); it has
 not been routed.
 
+Run 23 (runs/23_shard_floorplan_and_tree.rst) rebuilt the shard with that
+floorplan, with the tree's long wires buffered before its trim (commit
+7c616aa), and with a post-route repair that estimates new nets at 1.6
+times their placement estimate, repairs hold before setup and keeps its
+best round (commit 6286bc2). The shard routed at -25.3 ps of setup (TNS
+-371.7 ps) against run 22's -73.3 ps, with 11% less wire and one router
+marker. Both repair rounds met hold but lost 42 to 95 ps of setup on their
+reroutes, so the stage kept the routed database, and the shard's sign-off
+was SIGNOFF FAIL (23 passed): setup -25.3 ps, hold -55.0 ps at FF, one
+marker, 81 slew pins and one clock pin at 139.9 ps of slew at TT. The top
+was not built in the run. After it, the global-route stage balances the
+shard's clock leaves on its own estimate, which showed the routed tree's
+88 ps spread where the placement estimate showed 32 ps, and the repair
+ranks its rounds by hold, slew and router misses before setup (commit
+aeb6e15). At the top, the tree's long wires are buffered before the trim,
+the trim chains are built from the kit's delay cells and stand in front of
+a leaf's buffer (commits 3a5b0c1, a568627, b258cbc), which took the
+ungated tree from 5.64 to 4.03 mW on the tree-stage estimate of one
+placement, and the request crossbar's grant and head selects are
+registered (commit 3e4baa5), which took its paths out of the worst at
+global route. None of these has been through a detailed route.
+
 The design is not signed off. The sign-off command gives SIGNOFF OPEN at
 the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
-(22 passed), and the release bars fail at both levels.
+(22 passed), and the release bars fail at both levels. Run 23's shard,
+SIGNOFF FAIL, does not replace run 19's as the figure of record.
 
 ## Targets and results
 
@@ -131,15 +154,17 @@ the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
 
 RTL freeze is declared at commit 948cfef, and the RTL of runs 17 and 19 is
 that of commit 30e44ed. Later RTL changes need a reason from a report, a
-review or a failing test, given in their commit and run record. Three
-since, all in the shard: commit ba9d24e keeps the shard's two column read
+review or a failing test, given in their commit and run record. Four
+since: in the shard, commit ba9d24e keeps the shard's two column read
 lines as nets (runs/21_shard_tree_and_read_combine.rst, section 2.3) and
-changes no function; commits 41450fc and 27d8bfc take S5's valid out of
-the write-data select and the drain choice
+changes no function, and commits 41450fc and 27d8bfc take S5's valid out
+of the write-data select and the drain choice
 (runs/22_shard_select_and_routed_balance.rst, section 2.1), the second of
 which lets a drain wait a cycle behind a request to its line that does
-not write. The CI's twelve steps, with the shard's bench, mutant and
-coverage runs, passed on commit c80d65c.
+not write; at the top, commit 3e4baa5 registers the request crossbar's
+grant and head selects with no change of function
+(runs/23_shard_floorplan_and_tree.rst, section 4.5). The CI's twelve
+steps passed on commit 11f7e23.
 
 Closed: the interface datasheet and implementation plan (doc/), the plan
 review table, the Python reference model and its tests, the two Murphi
@@ -168,11 +193,12 @@ records:
   read combine kept, run 22's shard with the write data from flops routed
   clean but for one marker, at -73.3 ps before repair, on the S3
   forwarding line and the select's buffer tree into the SRAMs.
-- The shard's post-route repair times the nets that it changes on
-  placement estimates, and their routes came out 55 to 195 ps worse in
-  run 22 (45 to 123 ps in run 21), with hold cells on setup-critical
-  paths; its stage then fails its own checks, as it should, and no shard
-  views come out (run 22, section 3.2).
+- The shard's post-route repair loses setup on its reroutes: 55 to
+  195 ps against its estimates in run 22, and 42 to 95 ps in run 23, where
+  new nets were estimated at 1.6 times and the second round only resized
+  cells and added hold cells (run 23, section 3.2). Run 23's stage kept
+  the routed database, which misses hold; the stage now ranks hold,
+  slew and router misses before setup.
 - Top setup, -114.5 ps into the enable of a cloned payload gate, through
   a buffer that the post-route repair added and timed with no wire
   (runs/20_wire_calibration.rst, section 2.2), and two outputs at
@@ -193,7 +219,11 @@ records:
   flops' 5th to 95th percentile went from 42 to 17 ps, but the full span
   of flops and SRAMs stayed at 79 ps after its first round, held by
   leaves with no chain buffer to take out, and reached 100 ps after its
-  second on a leaf that it split (run 22, section 3.2).
+  second on a leaf that it split (run 22, section 3.2). In run 23 the tree stage's estimate put
+  the flops within 28.4 ps and the routed tree spread them over 88.7 ps;
+  the global route's estimate showed that spread, and the global-route
+  stage now balances on it (run 23, section 4.1; 40 ps left on that
+  estimate, not yet routed).
 - The shard's detailed route left 4 spacing violations where its SRAM
   rows meet (run 20, section 3.1). With the read combine kept, run 21's
   shard routed with none, but its post-route repair's first round came
@@ -205,7 +235,11 @@ records:
   section 4.3). Those leaves sit behind payload gates, which the split of
   run 20 left out; run 21 splits them too, and its routed worst at TT was
   62.7 ps (run 22: 72.6 ps). The post-route repair splits routed leaves
-  over 54 ps, but in run 22 one leaf it split came out at 80.2 ps.
+  over 54 ps, but in run 22 one leaf it split came out at 80.2 ps. Run 23's
+  routed leaves stood at 58.5 ps or less, but one flop's clock pin
+  (`u_pipe.s3_request[190]_reg`) read 139.9 ps at TT, on a small delay
+  buffer 134 um away; such a chain now starts with a clock buffer (commit
+  da973f7, run 23, section 4.4).
 - Slew on 7 shard pins and 65 top pins, most of the top's on the enables
   of the cloned gates.
 - 4 router and 2 DRC markers on M4 at one place at the top (run 19,
@@ -221,7 +255,11 @@ records:
   tree is 4.48 of its 8.18 mW of idle power; putting each payload gate's
   chain behind the gate where its enable had 60 ps to spare saved 0.82 mW
   of ungated tree on the estimate but cost 17 ps of setup at global route,
-  and was not kept either (run 22, section 4).
+  and was not kept either (run 22, section 4). Trims built from the kit's delay cells,
+  standing in front of a leaf's buffer, took the top's ungated tree from
+  5.64 to 4.03 mW on the tree-stage estimate of one placement (run 23,
+  section 4.3); the idle run has not been repeated on a top built with
+  them.
 - The divider gate's enable (from `axi_phase_reg`, launched at 578.1 ps,
   into the gate at the root) misses setup by 16.4 ps at SS in the clock,
   hold and power report (run 17: 9.3 ps). The root gates' enables meet it
