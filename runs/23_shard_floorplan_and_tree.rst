@@ -301,6 +301,20 @@ those are now the network reorder buffer's head into its done bits and the
 result crossbar's queue count into the host lane's write data. The cell
 area fell by 3%.
 
+A top built afterwards in the run's clone, at commit 3e4baa5 with run 23's
+shard views (``SHARD_INSERTION_PS`` 350.2), came out of its tree stage at
+-80.7 ps of SS setup, its worst paths from the lanes' hold and port
+registers into I2's key and target, and out of global route at -178.0 ps (TNS
+-44,512 ps), -19.2 ps of FF hold and 59 gcells of overflow. Its worst
+paths there start at the new select registers: ``head_select[1][3]``
+drives its 195 loads through five buffers in series (place13928 to
+place13924, 32 to 43 loads each, 580 ps), launched 97 ps after the
+capture clock with the derates. One register per select, with its loads
+along the strip, leaves the placement's buffering a chain where the
+decoded grant of the trial had a tree; copies of each select by bit group
+beside their launch-register bits would bound that fanout. The build was
+stopped at global route.
+
 The top's bench, coverage and mutant runs passed with the change. The
 mutant draw then held a new survivor, the turn kept while issuing, which
 starves one lane on one shard while the shard's total stays at one request
@@ -337,6 +351,13 @@ caught it, with the three survivors of before.
   are judged at global route only.
   The detailed route of the balanced trial (section 4.1) had not ended
   when this record was written.
+- The request crossbar's registered selects each drive 195 loads, and in
+  the clone's top build the placement buffered one of them as a chain of
+  five buffers, -178.0 ps at global route (section 4.5); the change is
+  kept, and the selects' fanout is open.
+- The result crossbar has the same count-to-select structure as the
+  request crossbar had (-35.8 ps at global route in the trial of section
+  4.5) and was not changed.
 - The shard's own tree on the global route's estimate still spreads
   40 ps after the balance, and the SRAMs' 30 ps lead costs setup on the
   write-data paths, which are the worst routed class.

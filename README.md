@@ -109,7 +109,10 @@ a leaf's buffer (commits 3a5b0c1, a568627, b258cbc), which took the
 ungated tree from 5.64 to 4.03 mW on the tree-stage estimate of one
 placement, and the request crossbar's grant and head selects are
 registered (commit 3e4baa5), which took its paths out of the worst at
-global route. None of these has been through a detailed route.
+global route in a trial; in a top built afterwards with run 23's shard
+views one of those registers drove its 195 loads through five buffers in
+series and set the worst path, -178.0 ps at global route (run 23, section
+4.5). None of these has been through a detailed route.
 
 The design is not signed off. The sign-off command gives SIGNOFF OPEN at
 the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
