@@ -282,10 +282,8 @@ hops stay on one leaf net. The SRAMs are fed from above the leaves, because
 each SRAM data pin needs 50 ps of hold, and are then delayed to 30 ps ahead
 of the flops' mean. Each leaf thus ends in a private chain of delay
 buffers. The trim works on the placement estimate, and once routed the
-leaves' means spread 80 ps (run 21). The global route's estimate shows the
-routed tree's spread and its late leaves (run 23), so the global-route
-stage balances the leaves on it before the detailed route, and the
-post-route repair balances them again on the extracted wires: each leaf moves toward the median of
+leaves' means spread 80 ps (run 21), so the post-route repair balances
+them again on the extracted wires: each leaf moves toward the median of
 the flop leaves' means, and each SRAM toward that median less 30 ps, by
 taking buffers out of a late leaf's chain or adding them in front of an
 early leaf's driver, before the repair's hold and setup passes. The budget below is counted at SS with 5% OCV, as the

@@ -219,8 +219,32 @@ worst are ``u_pipe.lookup_row`` into the S3 forwarding line, the counters'
 ``freeze`` register into the counters, and the write buffer's
 ``entry_valid`` into the write data of ``u_sram_bank1_hi``, each with its
 capture flop or SRAM early on the balanced tree.
-A detailed route of the balanced database was started on 6 threads beside
-the run's sign-off and the other trials; section 5 says how far it got.
+
+The balanced database was routed in a trial (6 threads, 98 minutes beside
+the run's sign-off and the other trials, 3 markers left) and extracted:
+
+.. table:: Routed shard with and without the global-route balance (extracted, ps)
+
+   ==============================  ===================  ===================
+   Figure                          Run 23               With the balance
+   ==============================  ===================  ===================
+   flops at SS, 5% to 95%          426.8 to 473.2       447.9 to 473.4
+   flops at SS, min to max         410.3 to 499.0       413.8 to 488.6
+   SRAMs at SS                     399.2 to 425.8       414.6 to 437.1
+   SS setup                        -25.3 (-371.7)       -114.4 (-3,287.3)
+   SS hold                         -34.2 (-121.0)       -17.0 (-63.9)
+   FF hold                         -55.0 (-2,891.0)     -36.1 (-1,255.6)
+   slew pins                       82                   49
+   router markers                  1                    3
+   ==============================  ===================  ===================
+
+The bulk of the flops came within 25.5 ps and hold and slew improved, but
+the extremes stayed and setup fell to -114.4 ps, on 80 endpoints of the
+S3 forwarding line from ``u_pipe.lookup_row``, with the write data of
+``u_sram_bank1_hi`` and ``u_sram_bank3_lo`` next (-34.6 and -37.3 ps). The
+balance at global route was therefore taken out of the global-route stage
+again; the procedure stays in flow/clock_balance.tcl for the post-route
+repair.
 
 4.2 The repair's choice of database
 -----------------------------------
@@ -345,12 +369,9 @@ caught it, with the three survivors of before.
   that it resizes as well as on new ones (section 3.2); the write-data
   select of each bank reaches its 256 multiplexers through one long
   buffered net, which the slew repair lengthens.
-- The global-route balance, the repair's ranking and the chain's clock
-  buffer (sections 4.1, 4.2 and 4.4), and the top's tree and crossbar
-  changes (sections 4.3 and 4.5),
-  are judged at global route only.
-  The detailed route of the balanced trial (section 4.1) had not ended
-  when this record was written.
+- The repair's ranking and the chain's clock buffer (sections 4.2 and
+  4.4), and the top's tree and crossbar changes (sections 4.3 and 4.5),
+  are judged at the tree stage or global route only.
 - The request crossbar's registered selects each drive 195 loads, and in
   the clone's top build the placement buffered one of them as a chain of
   five buffers, -178.0 ps at global route (section 4.5); the change is
@@ -358,6 +379,7 @@ caught it, with the three survivors of before.
 - The result crossbar has the same count-to-select structure as the
   request crossbar had (-35.8 ps at global route in the trial of section
   4.5) and was not changed.
-- The shard's own tree on the global route's estimate still spreads
-  40 ps after the balance, and the SRAMs' 30 ps lead costs setup on the
-  write-data paths, which are the worst routed class.
+- The shard's routed tree spreads 88.7 ps, and balancing it toward the
+  median, at global route or after routing, costs the S3 forwarding line
+  and the SRAMs' write data their setup; the SRAMs' 30 ps lead costs setup
+  on the write-data paths, which are the worst routed class.

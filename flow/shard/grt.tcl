@@ -4,7 +4,6 @@
 
 source [file dirname [info script]]/../common.tcl
 source [file dirname [info script]]/../checks.tcl
-source [file dirname [info script]]/../clock_balance.tcl
 
 set build $::env(SHARD_BUILD)
 set start [clock seconds]
@@ -82,49 +81,10 @@ global_route -congestion_report_file $build/grt_congestion.rpt -congestion_itera
 puts "global route: [expr {[clock seconds] - $start}] s"
 
 # --------------------------------------------------------------------------
-# Clock leaves balanced on the global route
-# --------------------------------------------------------------------------
-
-# The tree stage trims the leaves on the placement estimate. On run 23's
-# layout that estimate put the flops at SS within 32.4 ps of each other and
-# the SRAMs within 4.7 ps, while the global route's estimate of the same
-# tree read 88.5 and 33.0 ps and the routed tree 88.7 and 26.6 ps, with the
-# same late leaves and SRAMs: the global route sees the clock wires'
-# detours and layers. The leaves are therefore balanced again here, before
-# the detailed route, on the global route's estimate.
-proc clock_spread {label} {
-    set flops {}
-    set srams {}
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend flops [get_property $pin arrival_max_rise]
-        }
-    }
-    foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name==clk"] {
-        lappend srams [get_property $pin arrival_max_rise]
-    }
-    set flops [lsort -real $flops]
-    set count [llength $flops]
-    set line [format "%-22s flops %6.1f to %6.1f ps, 5%% to 95%% %6.1f to %6.1f ps, SRAMs %6.1f to %6.1f ps" $label \
-        [lindex $flops 0] [lindex $flops end] [lindex $flops [expr {$count / 20}]] \
-        [lindex $flops [expr {$count * 19 / 20}]] [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
-    puts $line
-    return $line
-}
-
-estimate_parasitics -global_routing
-set spread [list [clock_spread "clock at SS, routed"]]
-global_route -start_incremental
-set balance [clock_balance::leaves grt 30.0]
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_balance_congestion.rpt
-
-# --------------------------------------------------------------------------
 # Timing on routed estimates
 # --------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-lappend spread [clock_spread "clock at SS, balanced"]
 set report $build/grt_timing.rpt
 set file [open $report w]
 foreach {corner side} {SS max FF min SS min FF max} {
@@ -133,9 +93,6 @@ foreach {corner side} {SS max FF min SS min FF max} {
         [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
 }
-puts $file [format "clock balance: %d chain buffers removed, %d added, flop leaf means %.1f to %.1f ps before" \
-    [dict get $balance removed] [dict get $balance added] [dict get $balance low] [dict get $balance high]]
-foreach line $spread { puts $file $line }
 close $file
 foreach {corner side} {SS max FF min} {
     report_checks -path_delay $side -scenes $corner -group_path_count 10 -endpoint_path_count 1 \

@@ -99,11 +99,12 @@ marker. Both repair rounds met hold but lost 42 to 95 ps of setup on their
 reroutes, so the stage kept the routed database, and the shard's sign-off
 was SIGNOFF FAIL (23 passed): setup -25.3 ps, hold -55.0 ps at FF, one
 marker, 81 slew pins and one clock pin at 139.9 ps of slew at TT. The top
-was not built in the run. After it, the global-route stage balances the
-shard's clock leaves on its own estimate, which showed the routed tree's
-88 ps spread where the placement estimate showed 32 ps, and the repair
-ranks its rounds by hold, slew and router misses before setup (commit
-aeb6e15). At the top, the tree's long wires are buffered before the trim,
+was not built in the run. After it, a trial balanced the shard's clock
+leaves at global route, whose estimate showed the routed tree's 88 ps
+spread where the placement estimate showed 32 ps; routed, it improved
+hold and slew but fell to -114.4 ps of setup, and was taken out again.
+The repair now ranks its rounds by hold, slew and router misses before
+setup (commit aeb6e15). At the top, the tree's long wires are buffered before the trim,
 the trim chains are built from the kit's delay cells and stand in front of
 a leaf's buffer (commits 3a5b0c1, a568627, b258cbc), which took the
 ungated tree from 5.64 to 4.03 mW on the tree-stage estimate of one
@@ -224,9 +225,8 @@ records:
   leaves with no chain buffer to take out, and reached 100 ps after its
   second on a leaf that it split (run 22, section 3.2). In run 23 the tree stage's estimate put
   the flops within 28.4 ps and the routed tree spread them over 88.7 ps;
-  the global route's estimate showed that spread, and the global-route
-  stage now balances on it (run 23, section 4.1; 40 ps left on that
-  estimate, not yet routed).
+  the global route's estimate showed that spread, but a balance on it
+  cost 89 ps of routed setup and was taken out (run 23, section 4.1).
 - The shard's detailed route left 4 spacing violations where its SRAM
   rows meet (run 20, section 3.1). With the read combine kept, run 21's
   shard routed with none, but its post-route repair's first round came
