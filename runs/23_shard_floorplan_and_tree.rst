@@ -195,10 +195,10 @@ of run 23's global-routed database, all at SS with the late derate:
 The global route's estimate reads about 35 ps late throughout but has the
 routed tree's shape, with the same late leaves and the same two late SRAMs,
 while the placement estimate, on which the tree stage trims, has none of
-it. The global-route stage now balances the leaves on its own estimate,
-with the procedure that the post-route repair uses (moved into a file of
-its own, flow/clock_balance.tcl), before the detailed route. On run 23's
-tree stage output:
+it. The global-route stage was made to balance the leaves on its own
+estimate before the detailed route, with the procedure that the
+post-route repair uses, moved into a file of its own
+(flow/clock_balance.tcl, commit aeb6e15). On run 23's tree stage output:
 
 .. table:: Global-route stage with the balance, run 23's tree (global-route estimate, ps)
 
