@@ -168,7 +168,7 @@ which lets a drain wait a cycle behind a request to its line that does
 not write; at the top, commit 3e4baa5 registers the request crossbar's
 grant and head selects with no change of function
 (runs/23_shard_floorplan_and_tree.rst, section 4.5). The CI's twelve
-steps passed on commit 11f7e23.
+steps passed on commit b9f2189.
 
 Closed: the interface datasheet and implementation plan (doc/), the plan
 review table, the Python reference model and its tests, the two Murphi
@@ -196,7 +196,9 @@ records:
   valid out of the write-data select, did not route (run 14b); with the
   read combine kept, run 22's shard with the write data from flops routed
   clean but for one marker, at -73.3 ps before repair, on the S3
-  forwarding line and the select's buffer tree into the SRAMs.
+  forwarding line and the select's buffer tree into the SRAMs, and run
+  23's, with each half of the line at one channel, at -25.3 ps on the
+  write data of three SRAMs.
 - The shard's post-route repair loses setup on its reroutes: 55 to
   195 ps against its estimates in run 22, and 42 to 95 ps in run 23, where
   new nets were estimated at 1.6 times and the second round only resized
