@@ -282,10 +282,17 @@ detailed_placement
 # Long wires of the tree are buffered before the trim, so that the trim
 # sees their buffers. Buffered after it, as up to run 23, two trunk nets
 # took three buffers, and the flops' spread on the estimate grew from the
-# trim's 16 ps between leaf means to 63 ps.
+# trim's 16 ps between leaf means to 63 ps. The resizer's own length for
+# BUFx16f is 135 um. On run 23's routed shard one level-3 buffer reached
+# leaves 70 to 100 um away and those leaves came 100 ps after the gated
+# write-buffer leaves, at SS and FF alike, so the router's detours on such
+# wires decide the spread. At 40 um the tree's nets are short enough that
+# their routes follow the estimate, and the flops at FF spread 42 ps on
+# the global route of run 23's placement against 60 ps.
+set clock_wire_um 40
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_wire_um
 detailed_placement
 set tree_cells {}
 foreach inst [$block getInsts] {
@@ -473,7 +480,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 foreach inst $tree_cells { $inst setPlacementStatus FIRM }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_wire_um
 detailed_placement
 
 # --------------------------------------------------------------------------

@@ -81,10 +81,53 @@ global_route -congestion_report_file $build/grt_congestion.rpt -congestion_itera
 puts "global route: [expr {[clock seconds] - $start}] s"
 
 # --------------------------------------------------------------------------
+# Setup repair on routed estimates
+# --------------------------------------------------------------------------
+
+# The tree stage repairs setup on placement estimates, and run 23's global
+# route still left -35.2 ps at SS (TNS -664.8 ps) on the write-data and
+# S3 forwarding paths. The resizer here sees each net's global route and
+# routes every net that it changes again, so the detailed router starts
+# from a design that meets setup on these wires. Hold is left to the
+# post-route repair: the hold misses end at the S3 forwarding line, whose
+# setup has little slack, so delay cells there only pass the miss on to
+# setup until the routed wires are known.
+proc slack_line {label} {
+    set line [format "%-22s" $label]
+    foreach {corner side} {SS max FF min SS min} {
+        set scene [sta::find_scene $corner]
+        append line [format "  %s %s %7.1f / %9.1f ps" $corner $side \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+    puts $line
+}
+
+# Each pass legalises the cells that it changed and routes their nets
+# again, and the new routes can take back part of the gain, so the passes
+# go on until setup holds on the new routes, three at most.
+estimate_parasitics -global_routing
+slack_line "before repair"
+for {set pass 1} {$pass <= 3} {incr pass} {
+    global_route -start_incremental
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+    slack_line "pass $pass, repaired"
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_$pass.rpt
+    estimate_parasitics -global_routing
+    slack_line "pass $pass, rerouted"
+    if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]] >= 0.0} break
+}
+puts "setup repair: [expr {[clock seconds] - $start}] s"
+
+# --------------------------------------------------------------------------
 # Timing on routed estimates
 # --------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
 set report $build/grt_timing.rpt
 set file [open $report w]
 foreach {corner side} {SS max FF min SS min FF max} {
