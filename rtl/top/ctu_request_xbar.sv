@@ -94,12 +94,19 @@ module ctu_request_xbar #(
   // state of the counts, the pointers and the turn, so that the launch
   // register's 195-bit select starts at flops. Decoded from the counts in
   // the same cycle, they were the top's worst setup paths at global route.
+  // Each select is kept in one copy per group of 39 data bits, since one
+  // register driving all 195 AND gates set the top's worst path through a
+  // chain of five buffers. Each copy has its own process with the keep
+  // attribute, which stops synthesis from merging the copies.
+  localparam int SELECT_COPIES = 5;
+  localparam int GROUP_BITS    = 39;
+
   logic [1:0]             head_valid  [4];
   logic [3:0]             favour_host;
   logic [3:0]             grant_host;
   logic [3:0]             issue;
   logic [194:0]           head_data   [4];
-  logic [QUEUE_DEPTH-1:0] head_select [4][2];
+  logic [QUEUE_DEPTH-1:0] head_select [4][2][SELECT_COPIES];
 
   logic [2:0]             next_count  [4][2];
   logic [QUEUE_DEPTH-1:0] next_read   [4][2];
@@ -116,10 +123,12 @@ module ctu_request_xbar #(
       pop[s][1] = issue[s] && grant_host[s];
 
       head_data[s] = '0;
-      for (int e = 0; e < QUEUE_DEPTH; e++) begin
-        head_data[s] = head_data[s]
-                     | ({195{head_select[s][0][e]}} & queue_data[s][0][e])
-                     | ({195{head_select[s][1][e]}} & queue_data[s][1][e]);
+      for (int c = 0; c < SELECT_COPIES; c++) begin
+        for (int e = 0; e < QUEUE_DEPTH; e++) begin
+          head_data[s][c*GROUP_BITS +: GROUP_BITS] = head_data[s][c*GROUP_BITS +: GROUP_BITS]
+            | ({GROUP_BITS{head_select[s][0][c][e]}} & queue_data[s][0][e][c*GROUP_BITS +: GROUP_BITS])
+            | ({GROUP_BITS{head_select[s][1][c][e]}} & queue_data[s][1][e][c*GROUP_BITS +: GROUP_BITS]);
+        end
       end
     end
   end
@@ -140,17 +149,39 @@ module ctu_request_xbar #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       for (int s = 0; s < 4; s++) begin
-        head_valid[s]     <= 2'd0;
-        grant_host[s]     <= 1'b0;
-        head_select[s][0] <= QUEUE_DEPTH'(1);
-        head_select[s][1] <= '0;
+        head_valid[s] <= 2'd0;
+        grant_host[s] <= 1'b0;
       end
     end else begin
       for (int s = 0; s < 4; s++) begin
-        head_valid[s]     <= next_valid[s];
-        grant_host[s]     <= next_grant[s];
-        head_select[s][0] <= next_read[s][0] & {QUEUE_DEPTH{!next_grant[s]}};
-        head_select[s][1] <= next_read[s][1] & {QUEUE_DEPTH{next_grant[s]}};
+        head_valid[s] <= next_valid[s];
+        grant_host[s] <= next_grant[s];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
+    logic [QUEUE_DEPTH-1:0] select_copy [4][2];
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        for (int s = 0; s < 4; s++) begin
+          select_copy[s][0] <= QUEUE_DEPTH'(1);
+          select_copy[s][1] <= '0;
+        end
+      end else begin
+        for (int s = 0; s < 4; s++) begin
+          select_copy[s][0] <= next_read[s][0] & {QUEUE_DEPTH{!next_grant[s]}};
+          select_copy[s][1] <= next_read[s][1] & {QUEUE_DEPTH{next_grant[s]}};
+        end
+      end
+    end
+
+    always_comb begin
+      for (int s = 0; s < 4; s++) begin
+        head_select[s][0][c] = select_copy[s][0];
+        head_select[s][1][c] = select_copy[s][1];
       end
     end
   end
@@ -227,7 +258,9 @@ module ctu_request_xbar #(
         for (int l = 0; l < 2; l++) begin
           assert (!(push[s][l] && queue_count[s][l] == 3'(QUEUE_DEPTH)));
           assert (head_valid[s][l] == (queue_count[s][l] != 3'd0));
-          assert (head_select[s][l] == (queue_read[s][l] & {QUEUE_DEPTH{grant_host[s] == (l == 1)}}));
+          for (int c = 0; c < SELECT_COPIES; c++) begin
+            assert (head_select[s][l][c] == (queue_read[s][l] & {QUEUE_DEPTH{grant_host[s] == (l == 1)}}));
+          end
         end
         assert (grant_host[s] == (head_valid[s][1] && (!head_valid[s][0] || favour_host[s])));
       end
