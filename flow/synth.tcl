@@ -30,6 +30,11 @@ foreach lib $macro_libs { read_liberty -lib $lib }
 read_slang --threads 4 -D SYNTHESIS --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# A register named *_copy repeats another one so that a wide select gets
+# one driver per group of its loads. The keep attribute stops synthesis
+# from merging the copies back into one flop.
+setattr -set keep 1 c:*_copy*
+
 # Assertions serve simulation and formal runs only.
 chformal -remove
 

@@ -112,23 +112,40 @@ module ctu_write_buffer #(
   // Row and line name the entry that drains if its bank is idle, and leave
   // the idle flag out. The idle flag depends on the read in S1, and on the
   // 256-bit write data it set the shard's slowest paths.
-  logic drain_slot [4][GROUP];
+  //
+  // The choice is registered from the entries' next state, so that each
+  // bank's drain select starts at flops. Decoded from the entries in the
+  // same cycle, it reached the write data through a tree of buffers and
+  // set the worst paths of run 23's routed shard. Each choice is kept in
+  // one copy per 64 bits of the line. Synthesis keeps registers named
+  // *_copy apart.
+  localparam int DRAIN_COPIES = 4;
+  localparam int DRAIN_BITS   = 64;
+
+  logic drain_pick      [4][GROUP];
+  logic drain_pick_next [4][GROUP];
+  logic drain_slot      [4][GROUP];
+  logic drain_line_pick [DRAIN_COPIES][4][GROUP];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic taken;
-      taken          = 1'b0;
       drain_valid[b] = 1'b0;
       drain_row[b]   = '0;
-      drain_line[b]  = '0;
       for (int s = 0; s < GROUP; s++) begin
-        drain_slot[b][s] = 1'b0;
-        if (entry_valid[b][s] && !next_match_slot[b][s] && !taken) begin
-          drain_slot[b][s] = bank_idle[b];
-          drain_valid[b]   = bank_idle[b];
-          drain_row[b]     = entry_row[b][s];
-          drain_line[b]    = entry_line[b][s];
-          taken            = 1'b1;
+        drain_slot[b][s] = drain_pick[b][s] && bank_idle[b];
+        drain_valid[b]   = drain_valid[b] || drain_slot[b][s];
+        drain_row[b]     = drain_row[b] | ({8{drain_pick[b][s]}} & entry_row[b][s]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      drain_line[b] = '0;
+      for (int c = 0; c < DRAIN_COPIES; c++) begin
+        for (int s = 0; s < GROUP; s++) begin
+          drain_line[b][c*DRAIN_BITS +: DRAIN_BITS] = drain_line[b][c*DRAIN_BITS +: DRAIN_BITS]
+            | ({DRAIN_BITS{drain_line_pick[c][b][s]}} & entry_line[b][s][c*DRAIN_BITS +: DRAIN_BITS]);
         end
       end
     end
@@ -139,6 +156,7 @@ module ctu_write_buffer #(
   // ==========================================================================
 
   logic entry_valid_next [4][GROUP];
+  logic match_slot_next  [4][GROUP];
 
   always_comb begin
     occupied_next = 1'b0;
@@ -146,26 +164,65 @@ module ctu_write_buffer #(
       for (int s = 0; s < GROUP; s++) begin
         entry_valid_next[b][s] = (entry_valid[b][s] && !drain_slot[b][s]) || allocate_slot[b][s];
         occupied_next          = occupied_next || entry_valid_next[b][s];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      for (int s = 0; s < GROUP; s++) begin
-        if (!reset_n)
-          entry_valid[b][s] <= 1'b0;
-        else
-          entry_valid[b][s] <= entry_valid_next[b][s];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      for (int s = 0; s < GROUP; s++) begin
-        next_match_slot[b][s] <= next_bank == b[1:0] && entry_valid_next[b][s] &&
+        match_slot_next[b][s]  = next_bank == b[1:0] && entry_valid_next[b][s] &&
                                  (allocate_slot[b][s] ? write_row : entry_row[b][s]) == next_row;
+      end
+    end
+  end
+
+  // First valid entry of each bank that the next write does not match
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic taken;
+      taken = 1'b0;
+      for (int s = 0; s < GROUP; s++) begin
+        drain_pick_next[b][s] = entry_valid_next[b][s] && !match_slot_next[b][s] && !taken;
+        taken                 = taken || drain_pick_next[b][s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < GROUP; s++) begin
+        if (!reset_n) begin
+          entry_valid[b][s] <= 1'b0;
+          drain_pick[b][s]  <= 1'b0;
+        end else begin
+          entry_valid[b][s] <= entry_valid_next[b][s];
+          drain_pick[b][s]  <= drain_pick_next[b][s];
+        end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < DRAIN_COPIES; c++) begin : g_drain
+    logic [3:0][GROUP-1:0] pick_copy;
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int s = 0; s < GROUP; s++) begin
+          if (!reset_n)
+            pick_copy[b][s] <= 1'b0;
+          else
+            pick_copy[b][s] <= drain_pick_next[b][s];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        for (int s = 0; s < GROUP; s++) begin
+          drain_line_pick[c][b][s] = pick_copy[b][s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < GROUP; s++) begin
+        next_match_slot[b][s] <= match_slot_next[b][s];
         if (allocate_slot[b][s])
           entry_row[b][s] <= write_row;
         if (allocate_slot[b][s] || (write_store && write_match_slot[b][s]))
@@ -199,6 +256,20 @@ module ctu_write_buffer #(
     end
   end
 
+  // The registered drain choice against the choice decoded from the entries
+  logic check_pick [4][GROUP];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic taken;
+      taken = 1'b0;
+      for (int s = 0; s < GROUP; s++) begin
+        check_pick[b][s] = entry_valid[b][s] && !next_match_slot[b][s] && !taken;
+        taken            = taken || check_pick[b][s];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_n && check_armed == 16'hA5C3) begin
       assert (WB_DEPTH == 4 || WB_DEPTH == 8 || WB_DEPTH == 12);
@@ -208,6 +279,10 @@ module ctu_write_buffer #(
         for (int s = 0; s < GROUP; s++) begin
           assert (write_match_slot[b][s] == (write_valid && write_bank == b[1:0] &&
                                              entry_valid[b][s] && entry_row[b][s] == write_row));
+          assert (drain_pick[b][s] == check_pick[b][s]);
+          for (int c = 0; c < DRAIN_COPIES; c++) begin
+            assert (drain_line_pick[c][b][s] == drain_pick[b][s]);
+          end
           for (int t = s + 1; t < GROUP; t++) begin
             assert (!(entry_valid[b][s] && entry_valid[b][t] && entry_row[b][s] == entry_row[b][t]));
           end

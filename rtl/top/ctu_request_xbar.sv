@@ -96,8 +96,7 @@ module ctu_request_xbar #(
   // the same cycle, they were the top's worst setup paths at global route.
   // Each select is kept in one copy per group of 39 data bits, since one
   // register driving all 195 AND gates set the top's worst path through a
-  // chain of five buffers. Each copy has its own process with the keep
-  // attribute, which stops synthesis from merging the copies.
+  // chain of five buffers. Synthesis keeps registers named *_copy apart.
   localparam int SELECT_COPIES = 5;
   localparam int GROUP_BITS    = 39;
 
@@ -161,9 +160,8 @@ module ctu_request_xbar #(
   end
 
   for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
-    logic [QUEUE_DEPTH-1:0] select_copy [4][2];
+    logic [3:0][1:0][QUEUE_DEPTH-1:0] select_copy;
 
-    (* keep *)
     always_ff @(posedge clk) begin
       if (core_reset) begin
         for (int s = 0; s < 4; s++) begin
