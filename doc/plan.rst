@@ -274,8 +274,9 @@ clock-tree report.
 
 Inside the shard, the tree builder gives each payload gate a tree of its
 own, which comes out about 20 ps ahead of the ungated flops, and its leaves
-spread over about 60 ps. The shard's tree stage first buffers the tree's long wires, so that the
-trim below sees those buffers, and then delays each early
+spread over about 60 ps. The shard's tree stage first buffers every tree
+wire longer than 40 um, so that the routed wires follow their estimate and
+the trim below sees those buffers, and then delays each early
 gate to the ungated flops, then each early leaf net to the latest leaf, in
 steps of one small buffer, and restitches the scan chains so that most
 hops stay on one leaf net. The SRAMs are fed from above the leaves, because

@@ -2791,25 +2791,35 @@ module ctu_tb;
   // in its first cycle, so an entry that outlives the reset and drains then
   // leaves row 0 as it was. Every line used, row 0 among them, must read
   // back empty.
-  task automatic reset_with_full_group(int bank);
+  // A buffer entry that stays valid through the reset drains while the
+  // sweep runs, and a drain takes its bank from the sweep for that cycle,
+  // so one of the first rows keeps its old line. The case therefore holds
+  // lines in the bank's first eight rows, and it resets at several offsets
+  // so that the reset meets the group in different states. The offset also
+  // chooses the shard, so that every shard meets every bank.
+  task automatic reset_with_full_group(int bank, int offset);
     logic [175:0] flows [$];
     logic [175:0] saved_pool [$];
     logic [175:0] flow;
     logic [7:0]   row;
     int           saved_weight [4];
     int           first;
+    int           shard;
     bit           taken [256];
 
+    shard = (bank + offset) % 4;
     stop_traffic();
     set_rsp(NET, RSP_ALWAYS);
     set_rsp(HOST, RSP_ALWAYS);
     wait_drain();
     wait_lanes_ready();
 
-    flows.push_back(random_flow(12'hFFF, 12'({8'd0, 2'(bank), 2'd0})));
-    taken[0] = 1;
+    for (int first_row = 0; first_row < 8; first_row++) begin
+      flows.push_back(random_flow(12'hFFF, 12'({8'(first_row), 2'(bank), 2'(shard)})));
+      taken[first_row] = 1;
+    end
     while (flows.size() < 12) begin
-      flow = random_flow(12'h00F, 12'({2'(bank), 2'd0}));
+      flow = random_flow(12'h00F, 12'({2'(bank), 2'(shard)}));
       row  = request_line(flow)[11:4];
       if (!taken[row]) begin
         taken[row] = 1;
@@ -2825,7 +2835,7 @@ module ctu_tb;
     pool         = flows;
     weight       = '{100, 0, 0, 0};
     start_traffic();
-    wait_cycles(60 + bank);
+    wait_cycles(60 + bank + offset);
     core_reset(16);
     stop_traffic();
     wait_drain();
@@ -2833,7 +2843,8 @@ module ctu_tb;
 
     first = results_checked;
     read_back(bank % 2, flows);
-    $display("reset with a full group on bank %0d: %0d lines read back", bank, results_checked - first);
+    $display("reset with a full group on shard %0d bank %0d at offset %0d: %0d lines read back", shard, bank,
+             offset, results_checked - first);
     if (results_checked - first != flows.size())
       fail($sformatf("%0d of %0d lines read back after the reset", results_checked - first, flows.size()));
     pool   = saved_pool;
@@ -2846,7 +2857,7 @@ module ctu_tb;
     int      launches;
     bit      done;
 
-    cycle_limit = 24000;
+    cycle_limit = 60000;
 
     // random inputs before the first reset, valids low
     req_data[0] = random_request();
@@ -2921,7 +2932,8 @@ module ctu_tb;
 
     // core reset with full write-back groups
     for (int bank = 0; bank < 4; bank++)
-      reset_with_full_group(bank);
+      for (int offset = 0; offset < 16; offset++)
+        reset_with_full_group(bank, offset);
 
     // core reset in each cycle of an access to a core register
     stop_traffic();
