@@ -141,13 +141,15 @@ module ctu_write_buffer #(
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      drain_line[b] = '0;
+      logic [255:0] line;
+      line = '0;
       for (int c = 0; c < DRAIN_COPIES; c++) begin
         for (int s = 0; s < GROUP; s++) begin
-          drain_line[b][c*DRAIN_BITS +: DRAIN_BITS] = drain_line[b][c*DRAIN_BITS +: DRAIN_BITS]
+          line[c*DRAIN_BITS +: DRAIN_BITS] = line[c*DRAIN_BITS +: DRAIN_BITS]
             | ({DRAIN_BITS{drain_line_pick[c][b][s]}} & entry_line[b][s][c*DRAIN_BITS +: DRAIN_BITS]);
         end
       end
+      drain_line[b] = line;
     end
   end
 
@@ -197,15 +199,15 @@ module ctu_write_buffer #(
   end
 
   for (genvar c = 0; c < DRAIN_COPIES; c++) begin : g_drain
-    logic [3:0][GROUP-1:0] pick_copy;
+    logic [4*GROUP-1:0] pick_copy;
 
     always_ff @(posedge clk) begin
       for (int b = 0; b < 4; b++) begin
         for (int s = 0; s < GROUP; s++) begin
           if (!reset_n)
-            pick_copy[b][s] <= 1'b0;
+            pick_copy[b*GROUP + s] <= 1'b0;
           else
-            pick_copy[b][s] <= drain_pick_next[b][s];
+            pick_copy[b*GROUP + s] <= drain_pick_next[b][s];
         end
       end
     end
@@ -213,7 +215,7 @@ module ctu_write_buffer #(
     always_comb begin
       for (int b = 0; b < 4; b++) begin
         for (int s = 0; s < GROUP; s++) begin
-          drain_line_pick[c][b][s] = pick_copy[b][s];
+          drain_line_pick[c][b][s] = pick_copy[b*GROUP + s];
         end
       end
     end

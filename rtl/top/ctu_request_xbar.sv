@@ -160,26 +160,26 @@ module ctu_request_xbar #(
   end
 
   for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
-    logic [3:0][1:0][QUEUE_DEPTH-1:0] select_copy;
+    logic [8*QUEUE_DEPTH-1:0] select_copy;
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
         for (int s = 0; s < 4; s++) begin
-          select_copy[s][0] <= QUEUE_DEPTH'(1);
-          select_copy[s][1] <= '0;
+          select_copy[2*s*QUEUE_DEPTH +: QUEUE_DEPTH]     <= QUEUE_DEPTH'(1);
+          select_copy[(2*s+1)*QUEUE_DEPTH +: QUEUE_DEPTH] <= '0;
         end
       end else begin
         for (int s = 0; s < 4; s++) begin
-          select_copy[s][0] <= next_read[s][0] & {QUEUE_DEPTH{!next_grant[s]}};
-          select_copy[s][1] <= next_read[s][1] & {QUEUE_DEPTH{next_grant[s]}};
+          select_copy[2*s*QUEUE_DEPTH +: QUEUE_DEPTH]     <= next_read[s][0] & {QUEUE_DEPTH{!next_grant[s]}};
+          select_copy[(2*s+1)*QUEUE_DEPTH +: QUEUE_DEPTH] <= next_read[s][1] & {QUEUE_DEPTH{next_grant[s]}};
         end
       end
     end
 
     always_comb begin
       for (int s = 0; s < 4; s++) begin
-        head_select[s][0][c] = select_copy[s][0];
-        head_select[s][1][c] = select_copy[s][1];
+        head_select[s][0][c] = select_copy[2*s*QUEUE_DEPTH +: QUEUE_DEPTH];
+        head_select[s][1][c] = select_copy[(2*s+1)*QUEUE_DEPTH +: QUEUE_DEPTH];
       end
     end
   end
