@@ -163,6 +163,7 @@ module ctu_shard_pipe #(
   logic [7:0]            read_row;
   logic                  write_match;
   logic [3:0]            line_match_bank;
+  logic [3:0]            line_match_bank_next;
   logic                  write_group_full;
   logic                  conflict;
   logic                  write_store;
@@ -227,6 +228,7 @@ module ctu_shard_pipe #(
     .write_store      (write_store),
     .write_match      (write_match),
     .line_match_bank  (line_match_bank),
+    .line_match_bank_next (line_match_bank_next),
     .write_group_full (write_group_full),
     .bank_idle        (bank_idle),
     .drain_valid      (drain_valid),
@@ -248,8 +250,20 @@ module ctu_shard_pipe #(
   // had reached the 256 bits of each bank's write data through the match
   // logic, the worst routed path of run 21. An assertion below holds the
   // implication.
+  //
+  // The select itself is registered from the next state of both flops, in
+  // one copy per 64 bits of each bank's write data. Decoded from the match
+  // flops in the cycle, it reached the 256 bits through a tree of buffers
+  // and set the worst path of run 24's routed shard. Synthesis keeps
+  // registers named *_copy apart.
+  localparam int SELECT_COPIES = 4;
+  localparam int SELECT_BITS   = 64;
+
   logic [3:0] s5_write_bank;
+  logic [3:0] s5_write_bank_next;
   logic [3:0] write_data_select;
+  logic [3:0] write_data_select_next;
+  logic [3:0] data_select [SELECT_COPIES];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -266,8 +280,30 @@ module ctu_shard_pipe #(
         sram_address[b] = sweep_row;
 
       write_data_select[b] = s5_write_bank[b] && !line_match_bank[b];
-      sram_write_data[b]   = write_data_select[b] ? s5_line : drain_line[b];
+      sram_write_data[b]   = selected_data(b);
     end
+  end
+
+  function automatic logic [255:0] selected_data(int b);
+    logic [255:0] drain;
+    drain = drain_line[b];
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      selected_data[c*SELECT_BITS +: SELECT_BITS] = data_select[c][b] ? s5_line[c*SELECT_BITS +: SELECT_BITS]
+                                                                      : drain[c*SELECT_BITS +: SELECT_BITS];
+    end
+  endfunction
+
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_data_select
+    logic [3:0] select_copy;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        select_copy <= 4'd0;
+      else
+        select_copy <= write_data_select_next;
+    end
+
+    assign data_select[c] = select_copy;
   end
 
   // ==========================================================================
@@ -466,12 +502,19 @@ module ctu_shard_pipe #(
   end
 
   // Write select of each bank
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      s5_write_bank_next[b]     = s4_valid && update_write && s4_request.index[1:0] == b[1:0];
+      write_data_select_next[b] = s5_write_bank_next[b] && !line_match_bank_next[b];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (!reset_n)
         s5_write_bank[b] <= 1'b0;
       else
-        s5_write_bank[b] <= s4_valid && update_write && s4_request.index[1:0] == b[1:0];
+        s5_write_bank[b] <= s5_write_bank_next[b];
     end
   end
 
@@ -579,6 +622,9 @@ module ctu_shard_pipe #(
         assert (!(drain_valid[b] && ((read_go && read_bank == b[1:0]) || (write_direct && write_bank == b[1:0]))));
         assert (!(s5_write_bank[b] && !(write_valid && write_bank == b[1:0])));
         assert (write_data_select[b] == write_claim[b]);
+        for (int c = 0; c < SELECT_COPIES; c++) begin
+          assert (data_select[c][b] == write_data_select[b]);
+        end
         assert (!(sram_write[b] && sram_write_data[b] != ((s5_line & {256{direct_claim[b]}}) |
                                                           (drain_line[b] & {256{drain_valid[b]}}))));
       end

@@ -20,6 +20,7 @@ module ctu_write_buffer #(
   input  logic                  write_store,
   output logic                  write_match,
   output logic [3:0]            line_match_bank,
+  output logic [3:0]            line_match_bank_next,
   output logic                  write_group_full,
   input  logic [3:0]            bank_idle,
   output logic [3:0]            drain_valid,
@@ -163,11 +164,13 @@ module ctu_write_buffer #(
   always_comb begin
     occupied_next = 1'b0;
     for (int b = 0; b < 4; b++) begin
+      line_match_bank_next[b] = 1'b0;
       for (int s = 0; s < GROUP; s++) begin
         entry_valid_next[b][s] = (entry_valid[b][s] && !drain_slot[b][s]) || allocate_slot[b][s];
         occupied_next          = occupied_next || entry_valid_next[b][s];
         match_slot_next[b][s]  = next_bank == b[1:0] && entry_valid_next[b][s] &&
                                  (allocate_slot[b][s] ? write_row : entry_row[b][s]) == next_row;
+        line_match_bank_next[b] = line_match_bank_next[b] || match_slot_next[b][s];
       end
     end
   end
