@@ -115,6 +115,27 @@ views one of those registers drove its 195 loads through five buffers in
 series and set the worst path, -178.0 ps at global route (run 23, section
 4.5). None of these has been through a detailed route.
 
+Run 24 (runs/24_shard_drain_register_and_global_route_repair.rst)
+rebuilt the shard from synthesis with the write-back buffer's drain
+choice registered in copies (commit 3d48335), every tree wire over 40 um
+buffered (commit 260b1e9) and setup repaired on the global route before
+detailed routing (same commit). Its global route met setup (+6.3 ps) with
+FF hold at -18.1 ps (run 23: -35.2 and -62.0 ps), and extracted it stood
+at -26.1 ps of setup (TNS -86.2 ps against -371.7 ps), -10.3 ps of SS
+hold and -18.9 ps of FF hold, with 8 router markers. The post-route
+repair's first round met hold at both corners and cleared the router
+markers, but its reroute took setup from -30.3 ps on its estimate to
+-126.6 ps, on a slew buffer that it had put on the lookup's select tree,
+and left 86 slew pins. The stage kept its second round (-121.2 ps, hold
+met, 96 slew pins), and the shard's sign-off was SIGNOFF FAIL (22
+passed): hold and clock-pin slew pass, while setup, slew, one short left
+by the repair's reroute and the views fail. The write-data select, run
+24's worst routed path, is now registered too (commit 4ceff33, global
+route +10.3 ps in a trial, not routed). A top built to global route with
+the crossbar's select copies on run 23's shard views came out at
+-53.2 ps (TNS -4,406 ps) with no overflow, against -178.0 ps and 59
+gcells over before them.
+
 The design is not signed off. The sign-off command gives SIGNOFF OPEN at
 the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
 (22 passed), and the release bars fail at both levels. Run 23's shard,
@@ -158,7 +179,7 @@ SIGNOFF FAIL, does not replace run 19's as the figure of record.
 
 RTL freeze is declared at commit 948cfef, and the RTL of runs 17 and 19 is
 that of commit 30e44ed. Later RTL changes need a reason from a report, a
-review or a failing test, given in their commit and run record. Four
+review or a failing test, given in their commit and run record. Seven
 since: in the shard, commit ba9d24e keeps the shard's two column read
 lines as nets (runs/21_shard_tree_and_read_combine.rst, section 2.3) and
 changes no function, and commits 41450fc and 27d8bfc take S5's valid out
@@ -167,8 +188,14 @@ of the write-data select and the drain choice
 which lets a drain wait a cycle behind a request to its line that does
 not write; at the top, commit 3e4baa5 registers the request crossbar's
 grant and head selects with no change of function
-(runs/23_shard_floorplan_and_tree.rst, section 4.5). The CI's twelve
-steps passed on commit b9f2189.
+(runs/23_shard_floorplan_and_tree.rst, section 4.5). Three more change
+no function: the request crossbar's head selects are kept in five copies
+(commits dcdd1c3 and 3d48335), the write-back buffer's drain choice is
+a register in four copies (commit 3d48335,
+runs/24_shard_drain_register_and_global_route_repair.rst, section 2.1),
+and each bank's write-data select is a register in four copies (commit
+4ceff33, the same record, section 4.1). Commit 5b4df25 writes the
+first two as flat vectors for the four-state run. The CI's twelve steps passed on commit 4ceff33.
 
 Closed: the interface datasheet and implementation plan (doc/), the plan
 review table, the Python reference model and its tests, the two Murphi
@@ -198,13 +225,19 @@ records:
   clean but for one marker, at -73.3 ps before repair, on the S3
   forwarding line and the select's buffer tree into the SRAMs, and run
   23's, with each half of the line at one channel, at -25.3 ps on the
-  write data of three SRAMs.
+  write data of three SRAMs. Run 24's, with the drain choice registered
+  and setup repaired at global route, routed at -26.1 ps (TNS -86.2 ps)
+  on the write-data select, which commit 4ceff33 registers too (not yet
+  routed); the lookup into the S3 forwarding line follows at -17.1 ps.
 - The shard's post-route repair loses setup on its reroutes: 55 to
   195 ps against its estimates in run 22, and 42 to 95 ps in run 23, where
   new nets were estimated at 1.6 times and the second round only resized
   cells and added hold cells (run 23, section 3.2). Run 23's stage kept
   the routed database, which misses hold; the stage now ranks hold,
-  slew and router misses before setup.
+  slew and router misses before setup. In run 24 the first round lost
+  96 ps on its reroute (-30.3 to -126.6 ps) through a slew buffer on the
+  lookup's select tree, which has the structure of the two selects now
+  registered.
 - Top setup, -114.5 ps into the enable of a cloned payload gate, through
   a buffer that the post-route repair added and timed with no wire
   (runs/20_wire_calibration.rst, section 2.2), and two outputs at
