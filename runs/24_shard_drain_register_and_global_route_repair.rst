@@ -12,8 +12,9 @@ Run 24: the shard's drain choice registered, its tree and global route
 Run 24 rebuilt the shard from synthesis at commit 3d48335 with three
 changes: the write-back buffer's drain choice registered in copies, the
 tree's wires buffered at 40 um, and setup repaired on the global route
-before detailed routing (section 2). Its global route met setup
-(+6.3 ps) with FF hold at -18.1 ps (run 23: -35.2 and -62.0 ps), and
+before detailed routing (section 2). Its global route met setup after
+the repair (+6.3 ps) with FF hold at -17.2 ps (run 23, with no such
+repair: -35.2 and -62.0 ps), and
 extracted it stood at -26.1 ps of setup with a TNS of -86.2 ps (run 23:
 -371.7 ps), -10.3 ps of SS hold and -18.9 ps of FF hold (run 23: -34.2
 and -55.0 ps). Its post-route repair met hold at both corners in both
@@ -132,8 +133,9 @@ shard-views`` at the same commit, and the sign-off command at commit
    ===========================================  ==================  ==================
    cells after placement                        21,313              23,182
    global route, before repair (TNS)            -35.2 (-664.8)      -48.5 (-1,076.2)
-   global route, FF hold (TNS)                  -62.0 (-4,704.3)    -18.1 (-239.1)
-   global route, after repair and reroute       no repair           +6.3 (0.0), 2 passes
+   global route, FF hold before repair (TNS)    -62.0 (-4,704.3)    -18.1 (-239.1)
+   global route, setup after repair (TNS)       no repair           +6.3 (0.0), 2 passes
+   global route, FF hold after repair (TNS)     no repair           -17.2 (-311.8)
    global route, overflow                       0                   0
    detailed route, passes and time              24, 63 min          30, 92 min
    detailed route, markers left                 1                   8

@@ -119,8 +119,9 @@ Run 24 (runs/24_shard_drain_register_and_global_route_repair.rst)
 rebuilt the shard from synthesis with the write-back buffer's drain
 choice registered in copies (commit 3d48335), every tree wire over 40 um
 buffered (commit 260b1e9) and setup repaired on the global route before
-detailed routing (same commit). Its global route met setup (+6.3 ps) with
-FF hold at -18.1 ps (run 23: -35.2 and -62.0 ps), and extracted it stood
+detailed routing (same commit). Its global route met setup after the
+repair (+6.3 ps) with FF hold at -17.2 ps (run 23, with no such repair:
+-35.2 and -62.0 ps), and extracted it stood
 at -26.1 ps of setup (TNS -86.2 ps against -371.7 ps), -10.3 ps of SS
 hold and -18.9 ps of FF hold, with 8 router markers. The post-route
 repair's first round met hold at both corners and cleared the router
