@@ -121,8 +121,7 @@ choice registered in copies (commit 3d48335), every tree wire over 40 um
 buffered (commit 260b1e9) and setup repaired on the global route before
 detailed routing (same commit). Its global route met setup after the
 repair (+6.3 ps) with FF hold at -17.2 ps (run 23, with no such repair:
--35.2 and -62.0 ps), and extracted it stood
-at -26.1 ps of setup (TNS -86.2 ps against -371.7 ps), -10.3 ps of SS
+-35.2 and -62.0 ps), and extracted it stood at -26.1 ps of setup (TNS -86.2 ps against -371.7 ps), -10.3 ps of SS
 hold and -18.9 ps of FF hold, with 8 router markers. The post-route
 repair's first round met hold at both corners and cleared the router
 markers, but its reroute took setup from -30.3 ps on its estimate to
@@ -139,8 +138,9 @@ gcells over before them.
 
 The design is not signed off. The sign-off command gives SIGNOFF OPEN at
 the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
-(22 passed), and the release bars fail at both levels. Run 23's shard,
-SIGNOFF FAIL, does not replace run 19's as the figure of record.
+(22 passed), and the release bars fail at both levels. The shards of
+runs 23 and 24, both SIGNOFF FAIL, do not replace run 19's as the figure
+of record.
 
 ## Targets and results
 
