@@ -78,6 +78,8 @@ module ctu_shard_pipe #(
   // The data registers load whenever a push would land in them, with or
   // without req_valid, so the input valid reaches only skid_count and not
   // the enables of 390 data flops. skid_count says which entries hold data.
+  // With both entries held and S1 holding no push can land, and neither
+  // entry loads.
   logic skid_take;
 
   assign skid_take = hold || skid_count != 2'd0;
@@ -87,7 +89,7 @@ module ctu_shard_pipe #(
       skid_head <= skid_tail;
     if (skid_take && skid_count_after_pop == 2'd0)
       skid_head <= request_t'(req_data);
-    if (skid_take && skid_count_after_pop != 2'd0)
+    if (skid_take && skid_count_after_pop == 2'd1)
       skid_tail <= request_t'(req_data);
   end
 
@@ -139,6 +141,7 @@ module ctu_shard_pipe #(
   // Stage S4 and S5 registers
   // ==========================================================================
 
+  logic         s4_valid;
   request_t     s4_request;
   logic         s5_valid;
   logic [255:0] s5_line;
@@ -223,6 +226,7 @@ module ctu_shard_pipe #(
     .write_bank       (write_bank),
     .write_row        (write_row),
     .write_line       (s5_line),
+    .next_valid       (s4_valid),
     .next_bank        (s4_request.index[1:0]),
     .next_row         (s4_request.index[9:2]),
     .write_store      (write_store),
@@ -380,7 +384,6 @@ module ctu_shard_pipe #(
   // Stage S4
   // ==========================================================================
 
-  logic         s4_valid;
   logic [255:0] s4_operand;
   logic         s4_operand_hit;
   logic         s4_loop;
@@ -566,7 +569,7 @@ module ctu_shard_pipe #(
                       (req_ready ? skid_count_next == 2'd0 : skid_count_next <= 2'd1);
 
   assign busy_next = sweep_active_next || skid_count_next != 2'd0 || s1_valid_next || read_go ||
-                     s2_valid || s3_valid || s4_valid || buffer_occupied_next;
+                     s2_valid || s3_valid || s4_valid || s5_valid || buffer_occupied_next;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

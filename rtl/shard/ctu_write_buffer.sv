@@ -15,6 +15,7 @@ module ctu_write_buffer #(
   input  logic [1:0]            write_bank,
   input  logic [7:0]            write_row,
   input  logic [255:0]          write_line,
+  input  logic                  next_valid,
   input  logic [1:0]            next_bank,
   input  logic [7:0]            next_row,
   input  logic                  write_store,
@@ -108,7 +109,10 @@ module ctu_write_buffer #(
   // so the drain line comes from flops alone. A drain can then wait one
   // cycle behind a request to its line that does not write; the write's
   // valid had reached the 256 bits of each bank's write data through this
-  // choice, the worst path of run 22's global route.
+  // choice, the worst path of run 22's global route. The match does take
+  // S4's valid, itself a flop, because S4's request register keeps the last
+  // line when the pipeline empties and would hold that line's entry back
+  // for good.
   //
   // Row and line name the entry that drains if its bank is idle, and leave
   // the idle flag out. The idle flag depends on the read in S1, and on the
@@ -168,7 +172,7 @@ module ctu_write_buffer #(
       for (int s = 0; s < GROUP; s++) begin
         entry_valid_next[b][s] = (entry_valid[b][s] && !drain_slot[b][s]) || allocate_slot[b][s];
         occupied_next          = occupied_next || entry_valid_next[b][s];
-        match_slot_next[b][s]  = next_bank == b[1:0] && entry_valid_next[b][s] &&
+        match_slot_next[b][s]  = next_valid && next_bank == b[1:0] && entry_valid_next[b][s] &&
                                  (allocate_slot[b][s] ? write_row : entry_row[b][s]) == next_row;
         line_match_bank_next[b] = line_match_bank_next[b] || match_slot_next[b][s];
       end
