@@ -13,18 +13,33 @@ set block [ord::get_db_block]
 # --------------------------------------------------------------------------
 
 # Synthesis ties SE of the gates that it infers low. In mode shift every
-# gate must pass every pulse, so each SE moves to test_mode, like those of
-# the clock-gate wrappers.
+# gate must pass every pulse, so each tied SE moves to test_mode, where the
+# clock-gate wrappers already have theirs. An SE on any other net stops
+# the stage.
 set test_mode [$block findNet test_mode]
 set gates     0
 set moved     0
 set gated     0
 
+proc tied_low {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] &&
+            [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     incr gates
     set enable [$inst findITerm SE]
-    if {[$enable getNet] ne $test_mode} {
+    set net    [$enable getNet]
+    if {$net ne $test_mode} {
+        if {$net eq "NULL" || ![tied_low $net]} {
+            error "clock gate [$inst getName]: SE is on neither test_mode nor a tie cell"
+        }
         $enable disconnect
         $enable connect $test_mode
         incr moved

@@ -7,6 +7,7 @@ module ctu_axi_regs (
   input  logic         axi_clk,
   input  logic         core_reset,
   input  logic         core_ready,
+  input  logic         axi_rst_n,
   input  logic         axi_reset,
   input  logic         axi_port_enable,
 
@@ -97,23 +98,27 @@ module ctu_axi_regs (
   logic        b_done;
   logic        r_done;
 
-  // Readies rise only from axi_clk flops (axi_live, the held flags), and
-  // axi_port_enable only takes them down.
+  // Readies and response valids rise only from axi_clk flops (axi_live,
+  // the held flags, the valid flops), and axi_port_enable only takes them
+  // down, so the response valids are low from the edge at which the
+  // readies fall.
   assign s_axi_awready = axi_live & !aw_held & axi_port_enable;
   assign s_axi_wready  = axi_live & !w_held  & axi_port_enable;
   assign s_axi_arready = axi_live & !ar_held & axi_port_enable;
 
-  assign s_axi_bvalid = bvalid_q;
+  assign s_axi_bvalid = bvalid_q & axi_port_enable;
   assign s_axi_bresp  = bresp_q;
-  assign s_axi_rvalid = rvalid_q;
+  assign s_axi_rvalid = rvalid_q & axi_port_enable;
   assign s_axi_rresp  = rresp_q;
   assign s_axi_rdata  = rdata_q;
 
-  assign aw_take = s_axi_awvalid & s_axi_awready;
-  assign w_take  = s_axi_wvalid  & s_axi_wready;
-  assign ar_take = s_axi_arvalid & s_axi_arready;
-  assign b_done  = bvalid_q & s_axi_bready;
-  assign r_done  = rvalid_q & s_axi_rready;
+  // The readies stay high for the two edges that the synchronizer takes, so
+  // a channel is taken only at an edge that samples axi_rst_n high.
+  assign aw_take = s_axi_awvalid & s_axi_awready & axi_rst_n;
+  assign w_take  = s_axi_wvalid  & s_axi_wready  & axi_rst_n;
+  assign ar_take = s_axi_arvalid & s_axi_arready & axi_rst_n;
+  assign b_done  = s_axi_bvalid & s_axi_bready;
+  assign r_done  = s_axi_rvalid & s_axi_rready;
 
   always_ff @(posedge axi_clk) begin
     if (aw_take) begin

@@ -7,7 +7,6 @@ module ctu_clock_reset (
   input  logic       rst_n,
   input  logic       axi_rst_n,
   input  logic       test_mode,
-  input  logic       scan_en,
   input  logic [3:0] shard_request_wake,
   input  logic [3:0] shard_register_wake,
   input  logic [3:0] shard_busy,
@@ -23,10 +22,6 @@ module ctu_clock_reset (
 );
 
   localparam int HOLD_CYCLES = 6;
-
-  logic test_enable;
-
-  assign test_enable = test_mode | scan_en;
 
   // ==========================================================================
   // Reset synchronizers and distribution
@@ -89,7 +84,7 @@ module ctu_clock_reset (
   ctu_clock_gate u_axi_gate (
     .clk         (clk),
     .enable      (divider_phase),
-    .test_enable (test_enable),
+    .test_enable (test_mode),
     .gated_clk   (axi_clk)
   );
 
@@ -167,28 +162,28 @@ module ctu_clock_reset (
   ctu_clock_gate u_shard_gate0 (
     .clk         (clk),
     .enable      (shard_enable[0]),
-    .test_enable (test_enable),
+    .test_enable (test_mode),
     .gated_clk   (shard_clk[0])
   );
 
   ctu_clock_gate u_shard_gate1 (
     .clk         (clk),
     .enable      (shard_enable[1]),
-    .test_enable (test_enable),
+    .test_enable (test_mode),
     .gated_clk   (shard_clk[1])
   );
 
   ctu_clock_gate u_shard_gate2 (
     .clk         (clk),
     .enable      (shard_enable[2]),
-    .test_enable (test_enable),
+    .test_enable (test_mode),
     .gated_clk   (shard_clk[2])
   );
 
   ctu_clock_gate u_shard_gate3 (
     .clk         (clk),
     .enable      (shard_enable[3]),
-    .test_enable (test_enable),
+    .test_enable (test_mode),
     .gated_clk   (shard_clk[3])
   );
 
