@@ -127,8 +127,8 @@ Later, either reset can be used alone. A core reset drops every request in
 flight, clears counters and configuration, and starts the line sweep, while
 the AXI slave and ``axi_clk`` keep running. An AXI reset clears only the
 slave. Masters keep their valid outputs low while the reset of their port's
-domain is asserted. The ready outputs of a domain are low from the second
-edge of its clock that samples its reset low.
+domain is asserted. The ready and valid outputs of a domain are low from the
+second edge of its clock that samples its reset low.
 
 After ``rst_n`` is released, every shard clears its 1,024 lines. The lanes
 hold ``req_ready`` low until every sweep has finished, at most 300 cycles

@@ -60,19 +60,22 @@ the domain's synchronizer and distribution registers.
 
 .. table:: Resets
 
-   ===============  ==========  ===========================  ==========================
-   Reset            Domain      Minimum length               Ready outputs low from
-   ===============  ==========  ===========================  ==========================
+   ===============  ==========  ===========================  ================================
+   Reset            Domain      Minimum length               Ready and valid outputs low from
+   ===============  ==========  ===========================  ================================
    ``rst_n``        core        16 ``core_clk`` cycles       the second edge that
                                                              samples it low
    ``axi_rst_n``    AXI slave   16 ``core_clk`` cycles       the second ``axi_clk``
                                 (8 ``axi_clk`` cycles)       edge that samples it low
-   ===============  ==========  ===========================  ==========================
+   ===============  ==========  ===========================  ================================
 
 A master keeps its valid outputs low while the reset of its port's domain is
 low, as AMBA masters do. A request or an AXI transfer that is presented at an
 edge at which its domain's reset is low is not a transfer, even where the
 ready output is still high at that edge, and it has no result or response.
+A result that is presented at the first edge that samples ``rst_n`` low is
+transferred if ``rsp_ready`` is high there, and NET_RESULTS or HOST_RESULTS
+counts it.
 The ready outputs stay low until the reset has ended and the domain is ready
 again (section 2.3 for the lanes).
 
@@ -89,7 +92,8 @@ everything, including the divider.
 When the core reset ends, every shard writes zero to all 1,024 of its lines,
 one row of all four banks in each cycle, in 256 cycles. ``net_req_ready`` and
 ``host_req_ready`` stay low until every shard has finished. They rise at most
-300 cycles after ``rst_n`` is first sampled high. The lanes then accept a
+300 cycles after ``rst_n`` is first sampled high. STATUS.READY rises with
+them, and core registers answer OKAY from then on. The lanes then accept a
 request in the first cycle that ``req_ready`` is high.
 
 2.4 Modes
@@ -208,7 +212,9 @@ cycles later, and the top issues no other access before that. ``busy`` is high
 while the shard is in reset or sweeping, while any request is in its skid
 buffer or pipeline, and while its write-back buffer holds an entry. The top
 keeps a shard's clock running while ``busy`` is high, while a request is on
-its way to the shard, and from a register access until its response.
+its way to the shard, and from a register access through the edge that ends
+its response. A request is on its way until the edge at which the shard
+samples it, and ``busy`` is high from the cycle that this edge starts.
 
 4. Request
 ==========
@@ -502,8 +508,8 @@ All other registers are core registers, cleared by a core reset.
 
 Every other address is unmapped. A lane whose enable bit is 0 keeps its
 ``req_ready`` low. Its requests already accepted complete and return their
-results. A change of LANE_CONTROL takes effect within 4 core cycles of the
-write response.
+results. A change of LANE_CONTROL takes effect within 4 core cycles after
+``s_axi_bvalid`` rises with the write's response.
 
 7.3 Shard registers
 -------------------
