@@ -91,8 +91,9 @@ keeps its phase through a reset of either domain alone, the alignment holds
 until both resets are asserted together.
 
 The latency from ``clk`` to the block's clock pins was measured flat across
-both levels, with extracted parasitics and 5% OCV, as the midpoint of early
-and late arrival.
+both levels, with extracted parasitics and 5% OCV. The table gives the
+midpoint of early and late arrival, while insertion delay is judged on the
+late arrival at SS, which is about 5% later.
 
 .. table:: Clock latency from the clk pin (run 17)
 

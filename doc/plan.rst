@@ -287,8 +287,9 @@ leaves' means spread 80 ps (run 21), so the post-route repair balances
 them again on the extracted wires: each leaf moves toward the median of
 the flop leaves' means, and each SRAM toward that median less 30 ps, by
 taking buffers out of a late leaf's chain or adding them in front of an
-early leaf's driver, before the repair's hold and setup passes. The budget below is counted at SS with 5% OCV, as the
-midpoint of early and late arrival.
+early leaf's driver, before the repair's hold and setup passes. The budget below is counted at SS
+without the OCV derates, which is the midpoint of early and late arrival.
+Insertion delay is judged on the late arrival at SS with 5% OCV.
 
 .. table:: Clock budget at SS
 
@@ -305,12 +306,14 @@ midpoint of early and late arrival.
                                                            flop mean
    ===========================================  =========  ====================
 
-The latest sink is then 175 + 25 + 5 + 365 + 17.5 = 587.5 ps against the 600 ps
-limit, and the widest spread is between a top flop 20 ps early and a shard
+The latest sink is then 175 + 25 + 5 + 365 + 17.5 = 587.5 ps before the
+derates, and the widest spread is between a top flop 20 ps early and a shard
 flop 17.5 ps late, with the copies 10 ps apart and the SRAMs 30 ps early,
 about 60 ps against the 100 ps skew limit. The other 40 ps are left for
 routing, which moved the shard's sinks by up to 40 ps against their placed
-estimate in run 13. The clock report gives the measured figures.
+estimate in run 13. Late by 5%, that sink arrives at about 617 ps, so the
+budget does not keep insertion delay within the 600 ps limit. The clock report
+gives the measured figures.
 
 Every clock gate of the design is one of the three kinds below. Each has its
 test enable tied to ``test_mode``.

@@ -255,10 +255,15 @@ def clock_rows(table, report):
         axi = figures["axi_clk"]
         table.add(f"skew {corner}", f"<= {SKEW_MAX_PS:.0f} ps", f"{core['skew_ps']:.1f} ps",
                   core["skew_ps"] <= SKEW_MAX_PS, f"{core['count']} core_clk flop and SRAM pins")
-        table.add(f"core_clk insertion {corner}", f"<= {CORE_INSERTION_MAX_PS:.0f} ps", f"{core['max_ps']:.1f} ps",
-                  core["max_ps"] <= CORE_INSERTION_MAX_PS, core["max_pin"])
-        table.add(f"axi_clk insertion {corner}", f"<= {AXI_INSERTION_MAX_PS:.0f} ps", f"{axi['max_ps']:.1f} ps",
-                  axi["max_ps"] <= AXI_INSERTION_MAX_PS, axi["max_pin"])
+
+        # Insertion is judged on the late arrival, which carries the OCV
+        # derate. The midpoint that skew uses leaves the derate out.
+        table.add(f"core_clk insertion {corner}", f"<= {CORE_INSERTION_MAX_PS:.0f} ps",
+                  f"{core['late_max_ps']:.1f} ps", core["late_max_ps"] <= CORE_INSERTION_MAX_PS,
+                  f"late arrival at {core['late_max_pin']}, midpoint {core['max_ps']:.1f} ps")
+        table.add(f"axi_clk insertion {corner}", f"<= {AXI_INSERTION_MAX_PS:.0f} ps",
+                  f"{axi['late_max_ps']:.1f} ps", axi["late_max_ps"] <= AXI_INSERTION_MAX_PS,
+                  f"late arrival at {axi['late_max_pin']}, midpoint {axi['max_ps']:.1f} ps")
 
 
 # --------------------------------------------------------------------------

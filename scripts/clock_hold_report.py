@@ -236,7 +236,7 @@ class Session:
 
     # Sets of sinks ----------------------------------------------------------
 
-    def latencies(self, clock, level=None, kinds=("flop", "sram")):
+    def latencies(self, clock, level=None, kinds=("flop", "sram"), field="latency"):
         found = []
         for pin, sink in self.sinks.items():
             if sink["clock"] != clock or sink["kind"] not in kinds:
@@ -245,11 +245,15 @@ class Session:
                 continue
             if level not in (None, "shards") and sink["level"] != level:
                 continue
-            found.append((sink["latency"], pin))
+            found.append((sink[field], pin))
         return found
 
     def domain(self, clock, level=None, kinds=("flop", "sram")):
         return spread(self.latencies(clock, level, kinds))
+
+    def insertion(self, clock):
+        """(late arrival, pin) of the latest sink of a domain, on which insertion is judged."""
+        return max(self.latencies(clock, field="late"))
 
     def copy_pin(self, copy):
         """Arrival at the nearest cell inside the copy."""
@@ -486,9 +490,10 @@ def write_header(doc):
              f"at commit {doc.commit}. It is written again by each run and is not edited by hand.")
     doc.text("``ctu_top`` is timed flat with its four copies of the hardened partition ``ctu_shard`` "
              "(``u_shard0`` to ``u_shard3``). Each session reads both final netlists, the top's SPEF, and "
-             "the shard's SPEF below each copy, with 5% OCV derates and propagated clocks. A sink's latency "
-             "is the midpoint of its early and late clock arrival, counted from the clock edge at the "
-             "``clk`` port. Skew is the largest latency less the smallest over a set of sinks. Power is "
+             "the shard's SPEF below each copy, with 5% OCV derates and propagated clocks. Clock arrivals are "
+             "counted from the clock edge at the ``clk`` port. A sink's latency is the midpoint of its early "
+             "and late arrival, and skew is the largest latency less the smallest over a set of sinks. "
+             "Insertion delay is the latest late arrival of a domain, so it carries the late derate. Power is "
              "taken at SS from the testbench's workload (full load) and idle runs on the same netlists.")
 
 
@@ -532,16 +537,14 @@ def insertion_rows(doc, sessions):
     for corner in ("SS", "FF"):
         session = sessions[f"func_{corner}"]
         core = session.domain("core_clk")
-        axi = session.domain("axi_clk")
         rows.append([f"skew, core_clk, both levels, {corner}", f"<= {SKEW_MAX_PS:.0f} ps", f"{core['skew']:.1f} ps",
                      f"func_{corner}", doc.judge(f"skew {corner}", core["skew"] <= SKEW_MAX_PS,
                                                 f"{core['skew'] - SKEW_MAX_PS:.1f} ps")])
-        rows.append([f"insertion, core_clk, {corner}", f"<= {CORE_INSERTION_MAX_PS:.0f} ps", f"{core['max']:.1f} ps",
-                     f"func_{corner}", doc.judge(f"core_clk insertion {corner}", core["max"] <= CORE_INSERTION_MAX_PS,
-                                                f"{core['max'] - CORE_INSERTION_MAX_PS:.1f} ps")])
-        rows.append([f"insertion, axi_clk, {corner}", f"<= {AXI_INSERTION_MAX_PS:.0f} ps", f"{axi['max']:.1f} ps",
-                     f"func_{corner}", doc.judge(f"axi_clk insertion {corner}", axi["max"] <= AXI_INSERTION_MAX_PS,
-                                                f"{axi['max'] - AXI_INSERTION_MAX_PS:.1f} ps")])
+        for clock, limit in (("core_clk", CORE_INSERTION_MAX_PS), ("axi_clk", AXI_INSERTION_MAX_PS)):
+            late, _ = session.insertion(clock)
+            rows.append([f"insertion, {clock}, late arrival, {corner}", f"<= {limit:.0f} ps", f"{late:.1f} ps",
+                         f"func_{corner}", doc.judge(f"{clock} insertion {corner}", late <= limit,
+                                                    f"{late - limit:.1f} ps")])
     return rows
 
 
@@ -553,17 +556,18 @@ def write_insertion(doc, sessions):
              "insertion delay.")
 
     doc.heading("3.1 Clock domains", "-")
-    doc.text("The table below gives the latency over each domain in mode func. Insertion delay is the "
-             "largest latency of the domain.")
+    doc.text("The table below gives the latency over each domain in mode func and the latest late arrival "
+             "with its pin. Insertion delay is that late arrival.")
     rows = []
     for corner in ("SS", "FF"):
         session = sessions[f"func_{corner}"]
         for clock, limit in (("core_clk", CORE_INSERTION_MAX_PS), ("axi_clk", AXI_INSERTION_MAX_PS)):
             values = session.domain(clock)
+            late, pin = session.insertion(clock)
             rows.append([clock, corner, values["count"], ps(values["min"]), ps(values["mean"]), ps(values["max"]),
-                         f"{limit:.0f}", "meets" if values["max"] <= limit else f"misses by {values['max'] - limit:.1f}"])
+                         ps(late), pin, f"{limit:.0f}", "meets" if late <= limit else f"misses by {late - limit:.1f}"])
     doc.table("Insertion delay by domain (ps), mode func", ["Clock", "Corner", "Sinks", "Min", "Mean", "Max",
-                                                            "Target", "Result"], rows)
+                                                            "Late", "Latest pin", "Target", "Result"], rows)
     rows = []
     for corner in ("SS", "FF"):
         session = sessions[f"shift_{corner}"]

@@ -134,7 +134,8 @@ if {[llength $unclocked]} {
     lappend failures "[llength $unclocked] clock-network sinks get neither core_clk nor axi_clk, such as [lindex $unclocked 0]"
 }
 
-# {count min min_pin max max_pin mean early late} over named sinks, or {} for none
+# {count min min_pin max max_pin mean early late late_pin} over named sinks,
+# or {} for none
 proc spread {names {offset 0}} {
     global sinks
     if {![llength $names]} { return {} }
@@ -150,9 +151,9 @@ proc spread {names {offset 0}} {
         if {$latency > $high} { set high $latency; set high_pin $name }
         set sum [expr {$sum + $latency}]
         set early [expr {min($early, $first - $offset)}]
-        set late [expr {max($late, $last - $offset)}]
+        if {$last - $offset > $late} { set late [expr {$last - $offset}]; set late_pin $name }
     }
-    return [list [llength $names] $low $low_pin $high $high_pin [expr {$sum / [llength $names]}] $early $late]
+    return [list [llength $names] $low $low_pin $high $high_pin [expr {$sum / [llength $names]}] $early $late $late_pin]
 }
 
 # --------------------------------------------------------------------------
@@ -172,9 +173,9 @@ proc json_string {text} {
 
 proc json_spread {values} {
     if {![llength $values]} { return null }
-    lassign $values count low low_pin high high_pin mean early late
-    return [format {{"count": %d, "min_ps": %.1f, "min_pin": %s, "max_ps": %.1f, "max_pin": %s, "mean_ps": %.1f, "skew_ps": %.1f, "early_min_ps": %.1f, "late_max_ps": %.1f}} \
-        $count $low [json_string $low_pin] $high [json_string $high_pin] $mean [expr {$high - $low}] $early $late]
+    lassign $values count low low_pin high high_pin mean early late late_pin
+    return [format {{"count": %d, "min_ps": %.1f, "min_pin": %s, "max_ps": %.1f, "max_pin": %s, "mean_ps": %.1f, "skew_ps": %.1f, "early_min_ps": %.1f, "late_max_ps": %.1f, "late_max_pin": %s}} \
+        $count $low [json_string $low_pin] $high [json_string $high_pin] $mean [expr {$high - $low}] $early $late [json_string $late_pin]]
 }
 
 set json {}
@@ -185,9 +186,11 @@ line "Clock report of ctu_top, corner %s, mode %s" $corner $mode
 line "Top netlist %s, SPEF %s" $top_netlist $top_spef
 line "Shard netlist %s, SPEF %s" $shard_netlist $shard_spef
 line ""
-line "Latency is counted from the clock's source edge at the clk port, as the"
-line "midpoint of the early and late arrival (5%% derates). Skew is the largest"
-line "latency less the smallest over the set."
+line "Arrivals are counted from the clock's source edge at the clk port, with the"
+line "corner's early and late derates (5%% OCV). A sink's latency is the midpoint"
+line "of its early and late arrival, and skew is the largest latency less the"
+line "smallest over the set. Insertion delay is the latest late arrival of the"
+line "set, so it carries the late derate."
 
 # --------------------------------------------------------------------------
 # 1. Domains
@@ -232,19 +235,19 @@ set core [dict get $domain_rows "core_clk flops and SRAMs"]
 set axi [dict get $domain_rows "axi_clk flops"]
 line ""
 if {[llength $core]} {
-    lassign $core count low low_pin high high_pin
+    lassign $core count low low_pin high high_pin - - late late_pin
     set skew [expr {$high - $low}]
     line "core_clk earliest sink   %8.1f ps  %s" $low $low_pin
     line "core_clk latest sink     %8.1f ps  %s" $high $high_pin
     line "core_clk skew            %8.1f ps  (limit %d)" $skew $skew_limit
-    line "core_clk insertion       %8.1f ps  (limit %d)" $high $core_insertion_limit
+    line "core_clk insertion, late %8.1f ps  (limit %d)  %s" $late $core_insertion_limit $late_pin
     if {$skew > $skew_limit} { lappend failures [format "core_clk skew %.1f ps is over %d ps" $skew $skew_limit] }
-    if {$high > $core_insertion_limit} { lappend failures [format "core_clk insertion %.1f ps is over %d ps" $high $core_insertion_limit] }
+    if {$late > $core_insertion_limit} { lappend failures [format "core_clk insertion (late arrival) %.1f ps is over %d ps at %s" $late $core_insertion_limit $late_pin] }
 }
 if {[llength $axi]} {
-    lassign $axi count low low_pin high high_pin
-    line "axi_clk insertion        %8.1f ps  (limit %d)  %s" $high $axi_insertion_limit $high_pin
-    if {$high > $axi_insertion_limit} { lappend failures [format "axi_clk insertion %.1f ps is over %d ps" $high $axi_insertion_limit] }
+    lassign $axi count - - - - - - late late_pin
+    line "axi_clk insertion, late  %8.1f ps  (limit %d)  %s" $late $axi_insertion_limit $late_pin
+    if {$late > $axi_insertion_limit} { lappend failures [format "axi_clk insertion (late arrival) %.1f ps is over %d ps at %s" $late $axi_insertion_limit $late_pin] }
 }
 
 lappend json "\"core_clk\": [json_spread $core]"
