@@ -162,7 +162,7 @@ of record.
 | Top die area | at most 110,000 um2 | 105,572 um2, 467.154 x 225.990 um | `signoff` goals |
 | Channels between partitions | at most 12 um | 6.32 um | `make check-targets` |
 | Skew, every flop and SRAM pin of both levels | 100 ps | 110.3 ps SS, 94.7 ps FF (top's own sinks 515.7 to 569.9 ps, shards' 481.2 to 591.5 ps, SS) | `make clock-report` |
-| Insertion delay | 600 ps core, 714 ps divided | 591.5 ps core, 573.9 ps axi_clk (SS) | `make clock-report` |
+| Insertion delay, late arrival | 600 ps core, 714 ps divided | about 621 ps core (misses), 603 ps axi_clk, SS: run 19's midpoints 591.5 and 573.9 ps taken 5% late | `make clock-report` |
 | Cross-boundary hold | 0 | met: +5.9 ps SS, +15.5 ps FF | `make clock-report` |
 | Port-register skew | 41.65 ps | passes at both levels | `signoff` clocks |
 | Clock-pin slew | 60 ps at TT | shard 75.4 ps (25 pins), top 51.9 ps (passes) | `signoff` clocks |
