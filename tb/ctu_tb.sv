@@ -101,6 +101,56 @@ module ctu_tb;
     .scan_out       (scan_out)
   );
 
+  // Shard driven directly
+  // The top's launch register holds req_data between requests, so a shard
+  // behind it never sees a new word while req_valid is low. This shard
+  // takes its words from the bench instead. Its clock runs only in the run
+  // that tests it.
+  logic          direct_clock_on      = 1'b0;
+  logic          direct_clk           = 1'b0;
+  logic          direct_rst_n         = 1'b1;
+  logic          direct_req_valid     = 1'b0;
+  logic [194:0]  direct_req_data      = '0;
+  wire           direct_req_ready;
+  wire           direct_rsp_valid;
+  wire  [63:0]   direct_rsp_data;
+  wire  [6:0]    direct_rsp_tag;
+  wire           direct_rsp_lane;
+  wire           direct_busy;
+  logic          direct_reg_valid     = 1'b0;
+  logic          direct_reg_write     = 1'b0;
+  logic [3:0]    direct_reg_addr      = '0;
+  logic [1:0]    direct_reg_wdata     = '0;
+  wire           direct_reg_rsp_valid;
+  wire  [31:0]   direct_reg_rdata;
+  wire  [3:0]    direct_scan_out;
+
+  always @(clk)
+    direct_clk = clk && direct_clock_on;
+
+  ctu_shard u_direct_shard (
+    .clk           (direct_clk),
+    .rst_n         (direct_rst_n),
+    .req_valid     (direct_req_valid),
+    .req_data      (direct_req_data),
+    .req_ready     (direct_req_ready),
+    .rsp_valid     (direct_rsp_valid),
+    .rsp_data      (direct_rsp_data),
+    .rsp_tag       (direct_rsp_tag),
+    .rsp_lane      (direct_rsp_lane),
+    .busy          (direct_busy),
+    .reg_valid     (direct_reg_valid),
+    .reg_write     (direct_reg_write),
+    .reg_addr      (direct_reg_addr),
+    .reg_wdata     (direct_reg_wdata),
+    .reg_rsp_valid (direct_reg_rsp_valid),
+    .reg_rdata     (direct_reg_rdata),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (4'd0),
+    .scan_out      (direct_scan_out)
+  );
+
   // ==========================================================================
   // Errors
   // ==========================================================================
@@ -664,8 +714,11 @@ module ctu_tb;
     if (axi_low_prev >= 2 && (sampled_awready || sampled_wready || sampled_arready))
       fail($sformatf("AXI ready outputs %b%b%b (aw w ar) high after %0d axi_clk edges of AXI reset",
                      sampled_awready, sampled_wready, sampled_arready, axi_low_prev));
-    if (axi_low_prev >= 8 && (sampled_bvalid || sampled_rvalid))
-      fail("AXI response valid after 8 axi_clk edges of AXI reset");
+    // A response valid may fall in reset without its transfer, and it must
+    // be low from the edge at which the readies fall.
+    if (axi_low_prev >= 2 && (sampled_bvalid || sampled_rvalid))
+      fail($sformatf("AXI response valids %b%b (b r) high after %0d axi_clk edges of AXI reset",
+                     sampled_bvalid, sampled_rvalid, axi_low_prev));
 
     // outputs move only after axi_clk edges, except while the divider is reset
     if (edge_count - both_low_edge > 6 && previous_axi_phase === 1'b0) begin
@@ -879,6 +932,214 @@ module ctu_tb;
     lane_queue[lane].push_back(request);
     lane_gap[lane].push_back(gap);
   endfunction
+
+  // ==========================================================================
+  // Direct shard driver and checks
+  // ==========================================================================
+
+  typedef struct {
+    logic [194:0] word;
+    logic [175:0] request;
+    logic [63:0]  result;
+  } direct_entry_t;
+
+  line_t          direct_lines [1024];
+  direct_entry_t  direct_queue [$];
+  direct_entry_t  direct_expect [$];
+  direct_entry_t  direct_presented;
+  logic [194:0]   direct_last_word = '0;
+  logic [6:0]     direct_tag       = '0;
+  bit             direct_hold_data = 0;
+  bit             direct_judging   = 0;
+  int             direct_sent      = 0;
+  int             direct_results   = 0;
+  int             direct_late      = 0;
+
+  logic           direct_sampled_req_valid;
+  logic [194:0]   direct_sampled_req_data;
+  logic           direct_sampled_req_ready;
+  logic           direct_sampled_rsp_valid;
+  logic [63:0]    direct_sampled_rsp_data;
+  logic [6:0]     direct_sampled_rsp_tag;
+  logic           direct_sampled_rsp_lane;
+  logic           direct_sampled_busy;
+  logic           direct_sampled_reg_rsp_valid;
+  logic [31:0]    direct_sampled_reg_rdata;
+
+  always @(negedge direct_clk) begin
+    direct_sampled_req_valid     = direct_req_valid;
+    direct_sampled_req_data      = direct_req_data;
+    direct_sampled_req_ready     = direct_req_ready;
+    direct_sampled_rsp_valid     = direct_rsp_valid;
+    direct_sampled_rsp_data      = direct_rsp_data;
+    direct_sampled_rsp_tag       = direct_rsp_tag;
+    direct_sampled_rsp_lane      = direct_rsp_lane;
+    direct_sampled_busy          = direct_busy;
+    direct_sampled_reg_rsp_valid = direct_reg_rsp_valid;
+    direct_sampled_reg_rdata     = direct_reg_rdata;
+  end
+
+  always @(posedge direct_clk) begin
+    check_direct_edge();
+    #(0.1);
+    drive_direct();
+  end
+
+  function automatic logic [194:0] random_word();
+    return 195'({$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()});
+  endfunction
+
+  function automatic logic [194:0] shard_word(logic [175:0] request, logic lane, logic [6:0] tag);
+    logic [119:0] key;
+    logic         direction;
+    logic [11:0]  line;
+    canonical(request, key, direction);
+    line = request_line(request);
+    return {lane, tag, direction, line[11:2], request[175:120], key};
+  endfunction
+
+  function automatic void push_direct(logic [175:0] request);
+    direct_entry_t entry;
+    entry.request = request;
+    entry.word    = shard_word(request, 1'($urandom()), direct_tag);
+    entry.result  = 'x;
+    direct_tag++;
+    direct_queue.push_back(entry);
+  endfunction
+
+  // The result is predicted when the word is sent, since the shard applies
+  // requests in the order it takes them.
+  function automatic void drive_direct();
+    direct_entry_t entry;
+    int            index;
+
+    if (direct_rst_n && direct_judging && direct_queue.size() > 0 && direct_sampled_req_ready === 1'b1) begin
+      entry            = direct_queue.pop_front();
+      index            = int'(entry.word[185:176]);
+      entry.result     = apply_request(direct_lines[index], entry.request, {entry.word[185:176], 2'b00});
+      direct_req_valid = 1'b1;
+      direct_req_data  = entry.word;
+      direct_presented = entry;
+      direct_last_word = entry.word;
+    end
+    else begin
+      direct_req_valid = 1'b0;
+      direct_req_data  = direct_hold_data ? direct_last_word : random_word();
+    end
+  endfunction
+
+  // Requests sampled at earlier edges and not yet answered must keep busy
+  // high, up to and including the cycle of their result.
+  function automatic void check_direct_edge();
+    direct_entry_t head;
+
+    if (!direct_judging)
+      return;
+
+    if (direct_expect.size() > 0 && direct_sampled_busy !== 1'b1)
+      fail($sformatf("direct shard busy %b with %0d requests awaiting results", direct_sampled_busy,
+                     direct_expect.size()));
+
+    if (direct_sampled_rsp_valid !== 1'b0 && direct_sampled_rsp_valid !== 1'b1)
+      fail("direct shard rsp_valid is unknown");
+    else if (direct_sampled_rsp_valid) begin
+      if (direct_expect.size() == 0)
+        fail($sformatf("direct shard result lane %0d tag %0d %h with no request awaiting one",
+                       direct_sampled_rsp_lane, direct_sampled_rsp_tag, direct_sampled_rsp_data));
+      else begin
+        head = direct_expect.pop_front();
+        if ({direct_sampled_rsp_lane, direct_sampled_rsp_tag, direct_sampled_rsp_data} !==
+            {head.word[194], head.word[193:187], head.result})
+          fail($sformatf("direct shard result lane %0d tag %0d %h, expected lane %0d tag %0d %h for request %h",
+                         direct_sampled_rsp_lane, direct_sampled_rsp_tag, direct_sampled_rsp_data,
+                         head.word[194], head.word[193:187], head.result, head.request));
+        direct_results++;
+      end
+    end
+
+    if (direct_sampled_req_valid === 1'b1) begin
+      if (direct_sampled_req_data !== direct_presented.word)
+        fail("direct shard request word changed in its cycle");
+      direct_expect.push_back(direct_presented);
+      direct_sent++;
+      if (direct_sampled_req_ready !== 1'b1)
+        direct_late++;
+    end
+  endfunction
+
+  task automatic direct_power_up();
+    int waited;
+
+    direct_judging  = 0;
+    direct_clock_on = 1'b1;
+    direct_rst_n    = 1'b0;
+    repeat (16) @(drive_point);
+    direct_rst_n = 1'b1;
+    foreach (direct_lines[i])
+      direct_lines[i] = '0;
+    direct_queue.delete();
+    direct_expect.delete();
+    direct_sent    = 0;
+    direct_results = 0;
+    direct_late    = 0;
+
+    waited = 0;
+    while (direct_sampled_req_ready !== 1'b1) begin
+      @(drive_point);
+      waited++;
+      if (waited > 300) begin
+        fail("direct shard req_ready not high within 300 cycles of reset release");
+        return;
+      end
+    end
+    direct_judging = 1;
+  endtask
+
+  task automatic direct_wait_results(int limit = 400);
+    int waited;
+    waited = 0;
+    while (direct_queue.size() > 0 || direct_expect.size() > 0 || direct_req_valid) begin
+      @(drive_point);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("direct shard requests did not drain: queued %0d, awaiting results %0d",
+                       direct_queue.size(), direct_expect.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic direct_wait_quiet(int limit, output int waited);
+    waited = 0;
+    while (direct_sampled_busy !== 1'b0) begin
+      @(drive_point);
+      waited++;
+      if (waited > limit)
+        return;
+    end
+  endtask
+
+  // A register access is answered 1 to 4 cycles after its cycle
+  task automatic direct_read(int word, output logic [31:0] value);
+    bit answered;
+
+    direct_reg_addr  = 4'(word);
+    direct_reg_write = 1'b0;
+    direct_reg_valid = 1'b1;
+    @(drive_point);
+    direct_reg_valid = 1'b0;
+    answered         = 0;
+    value            = 'x;
+    for (int waited = 0; waited < 4 && !answered; waited++) begin
+      @(drive_point);
+      if (direct_sampled_reg_rsp_valid === 1'b1) begin
+        answered = 1;
+        value    = direct_sampled_reg_rdata;
+      end
+    end
+    if (!answered)
+      fail($sformatf("direct shard register word %0d not answered within 4 cycles", word));
+  endtask
 
   // ==========================================================================
   // Flows and requests
@@ -2007,6 +2268,128 @@ module ctu_tb;
     case_close(name);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Shard driven directly
+  // --------------------------------------------------------------------------
+
+  function automatic void direct_case_close(string name, int first);
+    $display("case %s: %0d direct shard results checked", name, direct_results - first);
+    if (direct_results == first)
+      fail($sformatf("case %s checked no result", name));
+  endfunction
+
+  task automatic direct_expect_quiet(string name, int limit);
+    int waited;
+    direct_wait_quiet(limit, waited);
+    if (waited > limit)
+      fail($sformatf("case %s: direct shard busy still high %0d cycles after its last result", name, limit));
+    else
+      $display("case %s: direct shard busy low %0d cycles after its last result", name, waited);
+  endtask
+
+  // Lines on one bank, each on its own row, none of them written yet
+  function automatic void direct_bank_flows(int bank, int count, ref logic [175:0] flows [$]);
+    logic [175:0] flow;
+    logic [11:0]  line;
+    bit           taken [256];
+
+    flows.delete();
+    while (flows.size() < count) begin
+      flow = random_flow(12'h00C, 12'(bank * 4));
+      line = request_line(flow);
+      if (!taken[line[11:4]] && !direct_lines[line[11:2]].valid) begin
+        taken[line[11:4]] = 1;
+        flows.push_back(flow);
+      end
+    end
+  endfunction
+
+  // One request at a time to an idle shard, each opcode once. busy must be
+  // high through the cycle of each result, as the edge checks require.
+  task automatic direct_busy_case();
+    logic [175:0] flow;
+    logic [1:0]   opcodes [5] = '{OP_QUERY, OP_INSERT, OP_UPDATE, OP_QUERY, OP_DELETE};
+    int           first;
+
+    first = direct_results;
+    flow  = random_flow(12'h000, 12'h000);
+    foreach (opcodes[i]) begin
+      direct_expect_quiet("shard_busy_through_result", 20);
+      push_direct(with_fields(flow, opcodes[i], FLAG_SYN, 16'($urandom_range(40, 1500)), next_stamp()));
+      direct_wait_results();
+    end
+    direct_case_close("shard_busy_through_result", first);
+  endtask
+
+  // Twelve rows of one bank at full rate: every write meets a read of its
+  // bank, the group fills, and S1 then holds in runs of four cycles. A
+  // request sent in the cycle after req_ready falls lands in the skid's
+  // second entry while S1 holds, and req_valid is low with a random word on
+  // req_data in the held cycles after it.
+  task automatic direct_skid_case(int bank);
+    logic [175:0] flows [$];
+    logic [31:0]  count;
+    int           first;
+    int           late;
+
+    first = direct_results;
+    late  = direct_late;
+    direct_bank_flows(bank, 12, flows);
+    foreach (flows[i])
+      push_direct(with_fields(flows[i], OP_INSERT, 8'h00, 16'(i), next_stamp()));
+    foreach (flows[i])
+      push_direct(with_fields(swap_endpoints(flows[i]), OP_UPDATE, FLAG_ACK, 16'($urandom_range(40, 1500)),
+                              next_stamp()));
+    foreach (flows[i])
+      push_direct(with_fields(flows[i], OP_QUERY, 8'h00, 16'd0, next_stamp()));
+    direct_wait_results();
+    $display("case shard_skid_second_entry: %0d requests sent in a cycle with req_ready low",
+             direct_late - late);
+    if (direct_late == late)
+      fail("case shard_skid_second_entry: no request met a full skid entry");
+
+    direct_read(WORD_HOLDS, count);
+    if (count == 0)
+      fail("case shard_skid_second_entry: HOLDS of the direct shard is zero");
+    direct_read(WORD_REQUESTS, count);
+    if (count != direct_sent)
+      fail($sformatf("case shard_skid_second_entry: REQUESTS of the direct shard read %0d, %0d were sent",
+                     count, direct_sent));
+    direct_case_close("shard_skid_second_entry", first);
+  endtask
+
+  // An insert and eleven updates of one line back to back, with req_data
+  // then holding the last word as the top's launch register does. The
+  // line's buffer entry must drain once the bank is idle, so busy falls.
+  task automatic direct_drain_case();
+    logic [175:0] flows [$];
+    int           first;
+
+    first = direct_results;
+    direct_bank_flows($urandom_range(3), 1, flows);
+    direct_hold_data = 1;
+    push_direct(with_fields(flows[0], OP_INSERT, 8'h00, 16'd3, next_stamp()));
+    for (int i = 0; i < 11; i++)
+      push_direct(with_fields(i % 3 ? flows[0] : swap_endpoints(flows[0]), OP_UPDATE, FLAG_ACK,
+                              16'(100 + i), next_stamp()));
+    direct_wait_results();
+    direct_expect_quiet("shard_idle_drain", 40);
+    direct_hold_data = 0;
+    push_direct(with_fields(flows[0], OP_QUERY, 8'h00, 16'd0, next_stamp()));
+    direct_wait_results();
+    direct_case_close("shard_idle_drain", first);
+  endtask
+
+  task automatic direct_shard_cases();
+    direct_power_up();
+    direct_busy_case();
+    direct_skid_case($urandom_range(3));
+    direct_drain_case();
+    direct_expect_quiet("shard_cases_end", 40);
+    direct_judging  = 0;
+    direct_clock_on = 1'b0;
+  endtask
+
   task automatic test_one_bank();
     access_t     access;
     logic [11:0] place;
@@ -2057,6 +2440,8 @@ module ctu_tb;
       pattern_case($sformatf("merge_beside_drain_third_%0d", offset), "ABCQQQQYBQQQYYYY", offset, 0);
       pattern_case($sformatf("merge_into_last_slot_%0d", offset), "ABCQQQQYYCQQQYYYY", offset, 0);
     end
+
+    direct_shard_cases();
     end_test();
   endtask
 
@@ -2586,6 +2971,87 @@ module ctu_tb;
       apply_write(write_address, write_data, write_edge);
   endtask
 
+  // An AXI reset that meets an access. With taken_before 0 the access is
+  // presented at the first axi_clk edge that samples axi_rst_n low, where
+  // the readies are still high, and it must have no effect and no response.
+  // With taken_before 1 it is taken at the edge before, its response ready
+  // stays low, and the response valid must fall with the readies. Writes
+  // go to LANE_CONTROL in the first form and to ID in the second, which
+  // answers without the core.
+  task automatic axi_reset_at_access(bit write, bit taken_before);
+    string name;
+    int    waited;
+    int    low_cycles;
+    bit    response_seen;
+
+    name = "axi_reset_at_read";
+    if (write)
+      name = "axi_reset_at_write";
+    if (taken_before)
+      name = {name, "_response"};
+    else
+      name = {name, "_take"};
+    while (axi_busy)
+      @(drive_point);
+    axi_busy = 1;
+    wait_axi_launch();
+
+    awaddr      = taken_before ? ADDR_ID : ADDR_LANE_CONTROL;
+    wdata       = 32'h0;
+    wstrb       = 4'hF;
+    araddr      = ADDR_ID;
+    awvalid     = write;
+    wvalid      = write;
+    arvalid     = !write;
+    bready      = !taken_before;
+    rready      = !taken_before;
+    expect_idle = !taken_before;
+    low_cycles  = 0;
+
+    if (taken_before) begin
+      waited = 0;
+      do begin
+        @(drive_point);
+        waited++;
+      end while (!(axi_edge_now && (write ? aw_fire_now && w_fire_now : ar_fire_now)) && waited < 40);
+      if (waited >= 40)
+        fail($sformatf("case %s: the access was not taken", name));
+      awvalid = 1'b0;
+      wvalid  = 1'b0;
+      arvalid = 1'b0;
+    end
+
+    axi_rst_n = 1'b0;
+    if (!taken_before) begin
+      do begin
+        @(drive_point);
+        low_cycles++;
+      end while (!axi_edge_now);
+      awvalid = 1'b0;
+      wvalid  = 1'b0;
+      arvalid = 1'b0;
+    end
+    response_seen = 0;
+    for (int cycle = low_cycles; cycle < 16; cycle++) begin
+      @(drive_point);
+      if (sampled_bvalid || sampled_rvalid)
+        response_seen = 1;
+    end
+    axi_rst_n = 1'b1;
+
+    wait_cycles(12);
+    bready      = 1'b1;
+    rready      = 1'b1;
+    wait_cycles(8);
+    expect_idle = 0;
+    axi_busy    = 0;
+    if (taken_before && !response_seen)
+      fail($sformatf("case %s: no response valid rose before the reset", name));
+    read_expect(ADDR_LANE_CONTROL, OKAY, 32'h3);
+    read_expect(ADDR_ID, OKAY, ID_VALUE);
+    $display("case %s: done", name);
+  endtask
+
   task automatic test_axi();
     access_t     access;
     logic [11:0] unmapped [12] = '{12'h00C, 12'h020, 12'h024, 12'h0FC, 12'h124, 12'h13C,
@@ -2705,6 +3171,14 @@ module ctu_tb;
     // idle shards behind closed clock gates
     wait_cycles(300);
     read_all_counters();
+
+    // AXI reset at an access edge
+    for (int write = 0; write < 2; write++)
+      for (int taken_before = 0; taken_before < 2; taken_before++)
+        axi_reset_at_access(write, taken_before);
+    push_request(NET, next_request(NET));
+    push_request(HOST, next_request(HOST));
+    wait_drain();
 
     // FREEZE and CLEAR
     for (int shard = 0; shard < 4; shard++) begin

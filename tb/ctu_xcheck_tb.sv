@@ -60,6 +60,7 @@ module ctu_xcheck_tb;
   wire  [31:0]   s_axi_rdata;
   wire  [1:0]    s_axi_rresp;
 
+  logic          scan_en        = 1'b0;
   wire  [19:0]   scan_out;
 
   always begin
@@ -103,7 +104,7 @@ module ctu_xcheck_tb;
     .s_axi_rready   (s_axi_rready),
     .s_axi_rdata    (s_axi_rdata),
     .s_axi_rresp    (s_axi_rresp),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .test_mode      (1'b0),
     .scan_in        (20'd0),
     .scan_out       (scan_out)
@@ -202,6 +203,23 @@ module ctu_xcheck_tb;
   end
 
   // ==========================================================================
+  // Gated clocks
+  // ==========================================================================
+
+  int shard_clock_edges [4];
+  int axi_clock_edges = 0;
+
+  initial begin
+    foreach (shard_clock_edges[i]) shard_clock_edges[i] = 0;
+  end
+
+  always @(posedge dut.shard_clk[0]) shard_clock_edges[0]++;
+  always @(posedge dut.shard_clk[1]) shard_clock_edges[1]++;
+  always @(posedge dut.shard_clk[2]) shard_clock_edges[2]++;
+  always @(posedge dut.shard_clk[3]) shard_clock_edges[3]++;
+  always @(posedge dut.axi_clk) axi_clock_edges++;
+
+  // ==========================================================================
   // Lane and AXI masters
   // ==========================================================================
 
@@ -229,6 +247,29 @@ module ctu_xcheck_tb;
     @(negedge clk);
     net_req_valid = 1'b0;
     net_sent++;
+  endtask
+
+  function automatic logic [175:0] update_request(input int flow, input int step);
+    logic [175:0] data;
+    data           = insert_request(flow);
+    data[127:120]  = 8'h10;
+    data[143:128]  = 16'(64 + step);
+    data[173:144]  = 30'(200 + step);
+    data[175:174]  = 2'd0;
+    return data;
+  endfunction
+
+  // An insert and then updates of one flow, one request in every cycle
+  task automatic send_net_burst(input int flow, input int updates);
+    @(negedge clk);
+    net_req_valid = 1'b1;
+    for (int step = 0; step <= updates; step++) begin
+      net_req_data = (step == 0) ? insert_request(flow) : update_request(flow, step);
+      while (net_req_ready !== 1'b1) @(negedge clk);
+      @(negedge clk);
+      net_sent++;
+    end
+    net_req_valid = 1'b0;
   endtask
 
   task automatic send_host(input logic [175:0] data);
@@ -304,6 +345,88 @@ module ctu_xcheck_tb;
   logic [1:0]  write_response;
   int          wait_cycles;
 
+  // ==========================================================================
+  // Idle drain and gate test enables
+  // ==========================================================================
+
+  int drain_limit = 40;
+  int drain_cycles;
+  int result_cycles;
+  int edges_before [4];
+  int edges_quiet  [4];
+  int axi_edges_before;
+  int closed_shards;
+  int open_shards;
+
+  // The owning shard's buffered write must drain once the block is idle,
+  // so that every busy falls and every shard clock stops.
+  task automatic idle_drain_case();
+    send_net_burst(8, 12);
+    result_cycles = 0;
+    while (net_results != net_sent && result_cycles <= 100) begin
+      @(negedge clk);
+      result_cycles++;
+    end
+    drain_cycles = 0;
+    while (dut.shard_busy !== 4'b0000 && drain_cycles <= drain_limit) begin
+      @(negedge clk);
+      drain_cycles++;
+    end
+    if (dut.shard_busy !== 4'b0000) begin
+      errors++;
+      $display("idle drain: shard busy %b still high %0d cycles after the last result", dut.shard_busy, drain_limit);
+    end else begin
+      $display("idle drain: every shard busy low %0d cycles after the last result", drain_cycles);
+      repeat (8) @(negedge clk);
+      foreach (edges_before[i]) edges_before[i] = shard_clock_edges[i];
+      repeat (50) @(negedge clk);
+      foreach (edges_before[i]) begin
+        if (shard_clock_edges[i] != edges_before[i]) begin
+          errors++;
+          $display("idle drain: shard %0d clock had %0d edges in 50 idle cycles", i, shard_clock_edges[i] - edges_before[i]);
+        end
+      end
+    end
+  endtask
+
+  // scan_en alone is not a mode. Every gate's test enable follows test_mode
+  // only, so the shard gates that are closed stay closed and the divider
+  // gate still passes every second pulse.
+  task automatic scan_enable_case();
+    foreach (edges_before[i]) edges_before[i] = shard_clock_edges[i];
+    repeat (8) @(negedge clk);
+    foreach (edges_quiet[i]) edges_quiet[i] = shard_clock_edges[i];
+    axi_edges_before = axi_clock_edges;
+    scan_en = 1'b1;
+    repeat (8) @(negedge clk);
+    scan_en = 1'b0;
+    closed_shards = 0;
+    open_shards   = 0;
+    foreach (edges_quiet[i]) begin
+      if (edges_quiet[i] == edges_before[i]) begin
+        closed_shards++;
+        if (shard_clock_edges[i] != edges_quiet[i]) begin
+          open_shards++;
+          $display("scan enable: shard %0d clock had %0d edges in 8 cycles with scan_en 1 and test_mode 0",
+                   i, shard_clock_edges[i] - edges_quiet[i]);
+        end
+      end
+    end
+    if (closed_shards == 0) begin
+      errors++;
+      $display("scan enable: no shard clock was stopped before scan_en rose");
+    end
+    if (open_shards != 0) errors++;
+    if (axi_clock_edges - axi_edges_before != 4) begin
+      errors++;
+      $display("scan enable: axi_clk had %0d edges in 8 core cycles with scan_en 1 and test_mode 0, not 4",
+               axi_clock_edges - axi_edges_before);
+    end
+    if (closed_shards != 0 && open_shards == 0 && axi_clock_edges - axi_edges_before == 4) begin
+      $display("scan enable: %0d stopped shard clocks stayed stopped, axi_clk had 4 edges", closed_shards);
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
 
@@ -336,6 +459,12 @@ module ctu_xcheck_tb;
     end
 
     repeat (idle_cycles) @(negedge clk);
+
+    if (net_req_ready === 1'b1 && host_req_ready === 1'b1) begin
+      idle_drain_case();
+      scan_enable_case();
+      repeat (20) @(negedge clk);
+    end
     checking = 1'b0;
 
     // Verdict
