@@ -136,6 +136,21 @@ the crossbar's select copies on run 23's shard views came out at
 -53.2 ps (TNS -4,406 ps) with no overflow, against -178.0 ps and 59
 gcells over before them.
 
+Run 25 (runs/25_shard_port_and_drain_mends.rst) rebuilt the shard from
+synthesis with three RTL mends of its ports and write-back drain (commit
+77dfd6a, see Status), in the flow of run 24. It came out of detailed
+routing with setup met on the extracted wires (+1.1 ps at SS), hold at
+-16.3 ps at SS and -38.6 ps at FF, 40 slew pins and 7 router markers
+(M3 spacing to VDD). The sign-off command on that routed database,
+through the final stage but without the post-route repair, gave SIGNOFF
+FAIL with 23 checks passed: bench, gate-level runs with the new cases,
+coverage, mutants, equivalence, DRC, LVS and IR drop pass, and hold, the
+markers, clock-pin slew (71.8 ps at TT), slew (38 pins) and the views
+fail. The post-route repair's first round met hold on its estimate at
++6.9 ps of setup, and its reroute had not finished when the run was
+stopped, so the run has no shard views and the top was not rebuilt on
+the mended RTL.
+
 The design is not signed off. The sign-off command gives SIGNOFF OPEN at
 the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
 (22 passed), and the release bars fail at both levels. The shards of
@@ -180,7 +195,7 @@ of record.
 
 RTL freeze is declared at commit 948cfef, and the RTL of runs 17 and 19 is
 that of commit 30e44ed. Later RTL changes need a reason from a report, a
-review or a failing test, given in their commit and run record. Seven
+review or a failing test, given in their commit and run record. Twelve
 since: in the shard, commit ba9d24e keeps the shard's two column read
 lines as nets (runs/21_shard_tree_and_read_combine.rst, section 2.3) and
 changes no function, and commits 41450fc and 27d8bfc take S5's valid out
@@ -196,7 +211,17 @@ a register in four copies (commit 3d48335,
 runs/24_shard_drain_register_and_global_route_repair.rst, section 2.1),
 and each bank's write-data select is a register in four copies (commit
 4ceff33, the same record, section 4.1). Commit 5b4df25 writes the
-first two as flat vectors for the four-state run. The CI's twelve steps passed on commit 4ceff33.
+first two as flat vectors for the four-state run. Five more mend faults
+against the interface datasheet, the plan or the AMBA AXI reset rule,
+each with a bench case that fails without it (commit ed14504): in the
+shard, the skid's second entry loads only when a push lands in it,
+`busy` covers S5, and the drain choice's match takes S4's valid, so an
+idle shard writes back its last entry and its clock stops (commit
+77dfd6a); at the top, the AXI slave takes no channel at an edge that
+samples `axi_rst_n` low and closes its response valids with its readies,
+and the divider and root gates' test enables are `test_mode` alone
+(commit 41beb53). Insertion delay is now judged on the late arrival with
+5% OCV (commit 85ad451). The CI's twelve steps passed on commit ed14504.
 
 Closed: the interface datasheet and implementation plan (doc/), the plan
 review table, the Python reference model and its tests, the two Murphi
@@ -307,6 +332,13 @@ records:
   that report (run 17: 103.4 ps). Flat timing, which is the check of the
   boundary, meets hold across it.
 - The shard's sign-off is not PASS, so the top's `levels` item is open.
+- No layout of either level holds the mended RTL to its end: run 25's
+  shard stopped in its post-route repair, and the top has not been built
+  on it. Its figures above are run 19's, from the RTL before the mends.
+- Insertion delay judged on the late arrival: run 19's latest sink,
+  591.5 ps at the midpoint, is about 621 ps late against 600 ps (not
+  measured in that run, taken as 5% over the midpoint). The plan's own
+  clock budget comes to about 617 ps late.
 
 ## Using the repository
 
