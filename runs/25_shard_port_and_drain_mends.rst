@@ -11,16 +11,18 @@ Run 25: the shard with its port and drain mends
 
 Run 25 rebuilt the shard from synthesis at commit 77dfd6a, which mends
 three faults of the shard's ports and write-back drain (section 2.1), in
-the flow of run 24 unchanged. The shard came out of detailed routing with
-setup met on the extracted wires for the first time (+1.1 ps at SS, no
-failing endpoint), with hold at -16.3 ps at SS and -38.6 ps at FF (87
-endpoints, TNS -640.8 ps), 40 slew pins and 7 router markers. The
-sign-off command on that routed database, without the post-route repair,
-gave SIGNOFF FAIL with 23 checks passed (section 3.2). The post-route
-repair was still rerouting its first round when the run was stopped, so
-the run has no shard views and the top was not built on them. The top's
-RTL changes of this run (sections 2.2 and 2.3) were taken through
-synthesis and the clock-gate stage only.
+the flow of run 24 unchanged, and took it through the post-route repair,
+the final stage, the GDS and the views in the flow's own order. The shard
+came out of detailed routing with setup met on the extracted wires for
+the first time (+1.1 ps at SS), but with hold at -38.6 ps at FF, 40 slew
+pins and 7 router markers. The post-route repair met hold at every corner
+and cleared the markers, and its reroutes took setup to -127.3 ps with
+123 slew pins at SS (section 3.3), for the cause given in section 3.4.
+The sign-off command on the repaired shard gave SIGNOFF FAIL with 24
+checks passed, setup and slew open (section 3.5). The top was started on
+the new views in the order of ``make signoff`` and was stopped before its
+detailed route (section 4), so flat timing, the clock report and the
+top's sign-off were not run.
 
 2. Changes before the run
 =========================
@@ -190,28 +192,128 @@ length 357,100 um.
 3.3 Post-route repair
 ---------------------
 
-The repair's first round balanced the clock leaves, repaired slew (40
-to 16 pins), then hold, which took setup on its estimate to -101.9 ps,
-and two setup passes, and was legalised at +6.9 ps of setup with hold met
-at both corners (+8.4 ps SS, +1.3 ps FF) and 2 slew pins, on 1,235
-changed cells (1,040 HB4 hold cells) and 5,147 nets to reroute. Its
-reroute reported 29,401 violations in its first pass and was still
-converging when the run was stopped.
+The repair was begun again from the routed database with ``make
+shard-gds shard-views`` at commit db59ab2, whose shard flow is that of
+77dfd6a. Its first round repeated the estimate of an earlier attempt,
+which had been stopped in its reroute, figure for figure. The table below gives the
+stage's own rows (``eco_timing.rpt``), on extracted wires for the routed
+and rerouted rows and with placement estimates for changed nets on the
+legalised ones.
+
+.. table:: Shard post-route repair, run 25
+
+   ==============================  ==========  ==========  =========  =====
+   Row                             SS setup    SS hold     FF hold    Slew
+   ==============================  ==========  ==========  =========  =====
+   routed                          +1.1 ps     -16.3 ps    -38.6 ps   40
+   round 1, legalised estimate     +6.9 ps     +8.4 ps     +1.3 ps    2
+   round 1, rerouted               -113.4 ps   +9.7 ps     -1.0 ps    127
+   round 2, legalised estimate     -100.8 ps   +9.7 ps     +4.8 ps    66
+   round 2, rerouted               -127.3 ps   +8.8 ps     +2.7 ps    126
+   ==============================  ==========  ==========  =========  =====
+
+Round 1 changed 1,235 cells (1,040 HB4 hold cells, 122 BUFx2 and 33
+larger buffers) and routed 5,151 nets again, which took 22 passes and
+95 min on 8 threads and left no violation. Round 2 changed 246 cells and
+routed 1,278 nets, in a second session after a pin lost its access point
+(DRT-1231), and also left no violation. Hold cells grew from 1.42% to
+4.04% of cell area. The stage ranks its candidates by their misses
+(routed 7, round 1 four, round 2 two, both of them slew) and kept round 2.
+The stage took 12,892 s.
+
+3.4 Why the reroutes lose setup
+-------------------------------
+
+Round 1's worst rerouted paths run from the drain's line pick
+(``u_pipe.u_write_buffer.drain_line_pick[9]_reg``) through a BUFx16f that
+the round's slew repair put on the write-data select of bank 0's high
+half (``wire9610``) into 32 OA222 multiplexers:
+
+.. code-block:: text
+
+   118.8  607.2 v u_pipe.u_write_buffer.drain_line_pick[9]_reg/QN (SDFHx3_ASAP7_75t_L)
+    67.4  819.6 v wire9610/Y (BUFx16f_ASAP7_75t_R)
+   365.6 1185.2 v _27192_/Y (OA222x2_ASAP7_75t_R)
+                 -113.4   slack (VIOLATED)
+
+The buffer's net was estimated at 24.4 fF of wire (39 fF at the repair's
+scale of 1.6 for new nets) and routed at 66.6 fF, with about 620 ps of
+slew at its loads. The 13 um net that feeds the buffer was estimated at
+2.8 fF and routed at 13.8 fF. Both lie in the east channel (x = 72.3 to
+93.9 um) at the junction of the two SRAM rows (y = 99.6 um). That is
+where the global route left its one gcell of overflow (vertical, at 82.7,
+99.2 um, 27 of 26 tracks) and where the route stage's 7 markers were
+(x = 76.7 to 82.1 um, y = 96.9 to 114.5 um). Every wire that climbs the
+channel from the south band to the north banks passes the junction, so
+new nets there detour. Round 2 resized cells on those paths but cannot
+shorten the wires, and its own reroute lost another 26 ps. Run 24's
+first round lost its setup the same way, on a slew buffer on the lookup's
+select tree. The write-data selects would have to meet slew before the
+detailed route, and the junction would need vertical room. Neither has
+been tried.
+
+3.5 Sign-off of the repaired shard
+----------------------------------
+
+``make signoff`` (``scripts/signoff.sh``, RUN=25) ran the command with
+``--record`` on the repaired shard as soon as its views were built::
+
+   SIGNOFF FAIL ctu_shard (not signed off): 24 passed; failed: clocks,
+   rebuilt; open: slack, electrical
+
+The bench (14 runs), gate-level simulation (22 of 22), coverage (lines
+100%, branches 98.7%), mutants (27 of 30, control 20 of 20), equivalence,
+RTL match, crossings, routing (no violation and no short), DRC, LVS and
+IR drop (VDD 0.45%, VSS 0.32%) pass. Hold passes at every corner in both
+modes (+8.8 ps SS, +8.3 ps TT, +2.7 ps FF), and so does clock-pin slew
+(51.2 ps at TT against 60 ps). Setup is open at -127.3 ps at SS (117 of
+13,548 endpoints, TNS -6,623 ps, worst ``u_pipe.lookup_row[3]_reg`` into
+``u_pipe.s3_buffer_line[222]_reg``), and slew at 123 pins at SS (worst
+655.2 ps at ``_27221_/C1``, one of the OA222s of section 3.4). The clocks
+check fails only because the pending row for the shard's clock-pin slew
+has nothing under it, and the rebuilt check because the committed
+hand-off views are run 19's. Cell area is 4,687.7 um2, wire length
+369,380 um and power 60.76 mW in the workload run at TT. The command wrote
+its figures to ``runs/signoff.csv`` in the build's clone. The repository's
+copy, signoff/pending and the hand-off views stay at run 19, because the
+top of record is still run 19's (section 4).
 
 4. Top
 ======
 
-The top was not built in this run, because the shard's views come from
-its repaired database. Its RTL changes were checked through synthesis and
-the clock-gate stage on views of a placed shard (section 2.3).
+4.1 Trial on the routed shard's views
+-------------------------------------
+
+While the shard's repair ran, a top was built to global route at commit
+db59ab2, outside the repository's build, on views written from the
+routed shard of section 3.2. It came out with no overflow at -82.2 ps of
+setup at SS (TNS -15,544 ps) and -66.9 ps of hold at FF. The worst setup
+paths run from the shards' outputs into the request crossbar's select
+copies (``u_request_xbar.g_select[0].select_copy[16]_reg``, -82.2 ps).
+Run 24's trial top had led with the result crossbar's arbiter at
+-53.2 ps. The AXI mend of section 2.2 adds a path from the
+``axi_rst_n`` pin, an input on ``core_clk`` with the 375 ps budget, into
+the slave's channel logic on ``axi_clk``. At global route it missed setup
+by 23.2 ps behind four hold cells of 59 to 130 ps each. Hold needs such
+delay there, since at FF the slave's flops see their clock 144 ps after
+the mean ``core_clk`` arrival that the input delay is taken from (447.1
+against 302.8 ps), and the worst FF hold path (-66.9 ps) is the same pin
+into the AXI reset synchronizer. The trial's detailed route was stopped
+after its first pass (42,419 violations in 50 min on 6 threads) to leave
+the machine to the shard.
+
+4.2 Top on the repaired shard's views
+-------------------------------------
+
+TOPSTAGE
 
 5. Not run
 ==========
 
-- The shard's post-route repair to its end, its final stage, views and
-  sign-off in the flow's own order.
-- The top's layout on the new shard views, flat timing, the clock report
-  with the late-arrival rule, and the hand-off views.
+- The top's detailed route, post-route repair, final stage and sign-off
+  on the new shard views, the flat timing, the clock report with the
+  late-arrival rule, the target check, the top's hand-off views and the
+  clock, hold and power report.
 - The top-level drain and test-enable cases run on RTL only (section
   2.5), so no gate-level or mutant run sees them.
 

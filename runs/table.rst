@@ -59,6 +59,7 @@ final in run 10), macros excluded.
    23    ctu_shard  27d8bfc     sign-off     -25.3      -371.7     -55.0 FF  0      1       4,560
    24    ctu_shard  3d48335     detail rte   -26.1      -86.2      -18.9 FF  0      8       4,534
    25    ctu_shard  77dfd6a     detail rte   +1.1       0.0        -38.6 FF  1      7       4,556
+   25    ctu_shard  77dfd6a     sign-off     -127.3     -6,623     +2.7 FF   1      0       4,688
    ====  =========  ==========  ===========  =========  =========  ========  =====  ======  ==========
 
 Run 14a's and run 15's figures are the sign-off command's, run 14b's and
@@ -90,9 +91,10 @@ command's cell area (runs/23_shard_floorplan_and_tree.rst). Run 24's
 shard row is the flow's own STA of its extracted routed layout before the
 post-route repair, with the router's marker count and the cell area by
 the command's count (runs/24_shard_drain_register_and_global_route_repair.rst).
-Run 25's shard row is the sign-off command's figures of its routed
-layout before the post-route repair, whose overflow is the global
-router's total (runs/25_shard_port_and_drain_mends.rst). The top of run 14 used run 14a's views and a tree variant that
+Run 25's two shard rows are the sign-off command's figures of its routed
+layout before the post-route repair and of the repaired layout, whose
+overflow is the global router's total
+(runs/25_shard_port_and_drain_mends.rst). The top of run 14 used run 14a's views and a tree variant that
 was withdrawn (runs/14_shard_closure.rst, section 6).
 
 The column "RTL at" names the commit that holds the RTL of the run. The

@@ -138,24 +138,29 @@ gcells over before them.
 
 Run 25 (runs/25_shard_port_and_drain_mends.rst) rebuilt the shard from
 synthesis with three RTL mends of its ports and write-back drain (commit
-77dfd6a, see Status), in the flow of run 24. It came out of detailed
-routing with setup met on the extracted wires (+1.1 ps at SS), hold at
--16.3 ps at SS and -38.6 ps at FF, 40 slew pins and 7 router markers
-(M3 spacing to VDD). The sign-off command on that routed database,
-through the final stage but without the post-route repair, gave SIGNOFF
-FAIL with 23 checks passed: bench, gate-level runs with the new cases,
-coverage, mutants, equivalence, DRC, LVS and IR drop pass, and hold, the
-markers, clock-pin slew (71.8 ps at TT), slew (38 pins) and the views
-fail. The post-route repair's first round met hold on its estimate at
-+6.9 ps of setup, and its reroute had not finished when the run was
-stopped, so the run has no shard views and the top was not rebuilt on
-the mended RTL.
+77dfd6a, see Status), in the flow of run 24, and took it to GDS and views
+in the flow's own order. It came out of detailed routing with setup met
+on the extracted wires (+1.1 ps at SS), hold at -38.6 ps at FF, 40 slew
+pins and 7 router markers. The post-route repair met hold at every
+corner and cleared the markers, but its reroutes took setup to -127.3 ps
+(TNS -6,623 ps) with 123 slew pins at SS. The slew buffers that its first
+round put on the east channel's write-data selects routed at nearly
+three times their estimated wire, where the SRAM rows meet and the
+global route left its one gcell of overflow (section 3.4 of that record).
+The shard's sign-off gave SIGNOFF FAIL with 24 checks passed: bench,
+gate-level runs, coverage, mutants, equivalence, routing, DRC, LVS, IR
+drop, hold and clock-pin slew pass, setup and slew are open, and the
+stale pending row for clock-pin slew and the hand-off views of run 19
+fail. The top was started on the new views and stopped before its
+detailed route. A trial top on views of the
+unrepaired shard came out of global route at -82.2 ps (TNS -15,544 ps)
+and -66.9 ps of FF hold with no overflow.
 
 The design is not signed off. The sign-off command gives SIGNOFF OPEN at
 the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
 (22 passed), and the release bars fail at both levels. The shards of
-runs 23 and 24, both SIGNOFF FAIL, do not replace run 19's as the figure
-of record.
+runs 23, 24 and 25, all SIGNOFF FAIL, do not replace run 19's as the
+figure of record, since no top has been built on them.
 
 ## Targets and results
 
@@ -263,7 +268,10 @@ records:
   slew and router misses before setup. In run 24 the first round lost
   96 ps on its reroute (-30.3 to -126.6 ps) through a slew buffer on the
   lookup's select tree, which has the structure of the two selects now
-  registered.
+  registered. In run 25 the first round lost 120 ps (+6.9 to -113.4 ps)
+  the same way, on slew buffers on the east channel's write-data selects
+  whose nets routed at nearly three times their estimate where the SRAM
+  rows meet (run 25, section 3.4).
 - Top setup, -114.5 ps into the enable of a cloned payload gate, through
   a buffer that the post-route repair added and timed with no wire
   (runs/20_wire_calibration.rst, section 2.2), and two outputs at
@@ -332,9 +340,15 @@ records:
   that report (run 17: 103.4 ps). Flat timing, which is the check of the
   boundary, meets hold across it.
 - The shard's sign-off is not PASS, so the top's `levels` item is open.
-- No layout of either level holds the mended RTL to its end: run 25's
-  shard stopped in its post-route repair, and the top has not been built
-  on it. Its figures above are run 19's, from the RTL before the mends.
+- No top holds the mended RTL to its end. Run 25's shard was built to
+  GDS and signed off (SIGNOFF FAIL, setup -127.3 ps and 123 slew pins
+  open); the top on its views was stopped before detailed routing. The
+  figures above are run 19's, from the RTL before the mends.
+- The AXI mend adds a path from the `axi_rst_n` pin into the AXI slave's
+  channel logic. In run 25's trial top it missed setup by 23.2 ps at
+  global route behind four hold cells, which it needs because at FF the
+  slave's flops see their clock 144 ps after the `core_clk` arrival that
+  the pin's input delay is taken from (run 25, section 4.1).
 - Insertion delay judged on the late arrival: run 19's latest sink,
   591.5 ps at the midpoint, is about 621 ps late against 600 ps (not
   measured in that run, taken as 5% over the midpoint). The plan's own
