@@ -20,8 +20,9 @@ and cleared the markers, and its reroutes took setup to -127.3 ps with
 123 slew pins at SS (section 3.3), for the cause given in section 3.4.
 The sign-off command on the repaired shard gave SIGNOFF FAIL with 24
 checks passed, setup and slew open (section 3.5). The top was started on
-the new views in the order of ``make signoff`` and was stopped before its
-detailed route (section 4), so flat timing, the clock report and the
+the new views in the order of ``make signoff`` and was stopped after its
+global route (-123.6 ps of setup at SS, led by a new path from the
+``axi_rst_n`` pin, section 4), so flat timing, the clock report and the
 top's sign-off were not run.
 
 2. Changes before the run
@@ -296,16 +297,49 @@ Run 24's trial top had led with the result crossbar's arbiter at
 the slave's channel logic on ``axi_clk``. At global route it missed setup
 by 23.2 ps behind four hold cells of 59 to 130 ps each. Hold needs such
 delay there, since at FF the slave's flops see their clock 144 ps after
-the mean ``core_clk`` arrival that the input delay is taken from (447.1
-against 302.8 ps), and the worst FF hold path (-66.9 ps) is the same pin
-into the AXI reset synchronizer. The trial's detailed route was stopped
+the ``core_clk`` reference pin, chosen nearest the mean arrival, that the
+input delay is taken from (447.1 against 302.8 ps), and the worst FF
+hold path (-66.9 ps) is the same pin into the AXI reset synchronizer. The trial's detailed route was stopped
 after its first pass (42,419 violations in 50 min on 6 threads) to leave
 the machine to the shard.
 
 4.2 Top on the repaired shard's views
 -------------------------------------
 
-TOPSTAGE
+``make signoff`` built the top on the repaired shard's views after the
+shard's sign-off had started, with the shard's insertion delay read from
+its views as 451.4 ps. The top was stopped at the start of its detailed
+route, so the run has no routed top. The table below gives the flow's
+own figures of its tree and global-route stages next to the trial's.
+
+.. table:: Top to global route, run 25
+
+   ==========================  ======================  ======================
+   Stage                       Trial (unrepaired)      Run 25 (repaired)
+   ==========================  ======================  ======================
+   tree, SS setup              -102.1 ps               -105.6 ps
+   tree, FF hold               -61.6 ps                -1.9 ps
+   global route, SS setup      -82.2 ps (TNS -15,544)  -123.6 ps (TNS -12,250)
+   global route, FF hold       -66.9 ps                -4.9 ps
+   global route, SS hold       -80.2 ps                +3.6 ps
+   global route overflow       0                       0
+   global route wire           819,885 um              821,192 um
+   ==========================  ======================  ======================
+
+Its worst setup path at global route is the ``axi_rst_n`` path of section
+4.1, now behind five hold cells of 363 ps in all:
+
+.. code-block:: text
+
+   375.0 1829.5 v input external delay
+   100.1 2145.0 v hold20922/Y (HB2xp67_ASAP7_75t_R)
+    94.1 2239.1 ^ _42060_/Y (NAND3x1_ASAP7_75t_R)
+    54.6 2359.2 v hold16699/Y (HB2xp67_ASAP7_75t_R)
+                 -123.6   slack (VIOLATED)
+
+The worst ``core_clk`` path, -67.3 ps, runs from ``u_shard3`` into the
+clock-gating check of a root gate. The top's post-route repair re-times
+both on the routed wires, and that has not been run.
 
 5. Not run
 ==========

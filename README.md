@@ -151,10 +151,9 @@ The shard's sign-off gave SIGNOFF FAIL with 24 checks passed: bench,
 gate-level runs, coverage, mutants, equivalence, routing, DRC, LVS, IR
 drop, hold and clock-pin slew pass, setup and slew are open, and the
 stale pending row for clock-pin slew and the hand-off views of run 19
-fail. The top was started on the new views and stopped before its
-detailed route. A trial top on views of the
-unrepaired shard came out of global route at -82.2 ps (TNS -15,544 ps)
-and -66.9 ps of FF hold with no overflow.
+fail. The top was built on the new views to global route and stopped
+there: -123.6 ps of setup at SS (TNS -12,250 ps), -4.9 ps of hold at FF
+and no overflow, with a new path from the `axi_rst_n` pin in the lead.
 
 The design is not signed off. The sign-off command gives SIGNOFF OPEN at
 the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
@@ -226,7 +225,7 @@ idle shard writes back its last entry and its clock stops (commit
 samples `axi_rst_n` low and closes its response valids with its readies,
 and the divider and root gates' test enables are `test_mode` alone
 (commit 41beb53). Insertion delay is now judged on the late arrival with
-5% OCV (commit 85ad451). The CI's twelve steps passed on commit ed14504.
+5% OCV (commit 85ad451). The CI's twelve steps passed on commit 84f8353.
 
 Closed: the interface datasheet and implementation plan (doc/), the plan
 review table, the Python reference model and its tests, the two Murphi
@@ -342,13 +341,14 @@ records:
 - The shard's sign-off is not PASS, so the top's `levels` item is open.
 - No top holds the mended RTL to its end. Run 25's shard was built to
   GDS and signed off (SIGNOFF FAIL, setup -127.3 ps and 123 slew pins
-  open); the top on its views was stopped before detailed routing. The
+  open); the top on its views was stopped after its global route. The
   figures above are run 19's, from the RTL before the mends.
 - The AXI mend adds a path from the `axi_rst_n` pin into the AXI slave's
-  channel logic. In run 25's trial top it missed setup by 23.2 ps at
-  global route behind four hold cells, which it needs because at FF the
-  slave's flops see their clock 144 ps after the `core_clk` arrival that
-  the pin's input delay is taken from (run 25, section 4.1).
+  channel logic. In run 25's top it misses setup by 123.6 ps at global
+  route behind five hold cells of 363 ps. Hold needs such cells there:
+  in the trial top the slave's flops saw their clock 144 ps at FF after
+  the `core_clk` reference pin that the pin's input delay is taken from
+  (run 25, sections 4.1 and 4.2).
 - Insertion delay judged on the late arrival: run 19's latest sink,
   591.5 ps at the midpoint, is about 621 ps late against 600 ps (not
   measured in that run, taken as 5% over the midpoint). The plan's own
