@@ -68,7 +68,7 @@ set_output_delay {*}$core_edge -min 0   $lane_outputs
 # Resets, AXI phase and test ports (core_clk)
 # --------------------------------------------------------------------------
 
-set control_inputs  [get_ports {rst_n axi_rst_n scan_en test_mode scan_in*}]
+set control_inputs  [get_ports {rst_n scan_en test_mode scan_in*}]
 set control_outputs [get_ports {axi_phase scan_out*}]
 
 set_input_delay  {*}$core_edge -max 375 $control_inputs
@@ -89,3 +89,12 @@ set_input_delay  {*}$axi_edge -max 915 $axi_inputs
 set_input_delay  {*}$axi_edge -min 0   $axi_inputs
 set_output_delay {*}$axi_edge -max 915 $axi_outputs
 set_output_delay {*}$axi_edge -min 0   $axi_outputs
+
+# The AXI reset is sampled on axi_clk (interface datasheet, section 2.2):
+# its synchronizer and the slave's channel takes are axi_clk registers and
+# nothing else reads the pin. It therefore counts from the axi_clk edge,
+# as the other AXI-domain inputs do, with the reset ports' budget. Counted
+# from core_clk, the divider gate's latency (about 144 ps at FF) had to be
+# met by hold cells that then broke setup at SS.
+set_input_delay  {*}$axi_edge -max 375 [get_ports axi_rst_n]
+set_input_delay  {*}$axi_edge -min 0   [get_ports axi_rst_n]

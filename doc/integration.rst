@@ -154,8 +154,9 @@ every port.
    ===================================  ==========  ===========  ============
    ``net_``, ``host_``                  core_clk    375 ps       335 ps
    ``s_axi_``                           axi_clk     915 ps       915 ps
-   ``rst_n``, ``axi_rst_n``,            core_clk    375 ps       335 ps
-   ``axi_phase``, ``scan_en``,
+   ``axi_rst_n``                        axi_clk     375 ps       none
+   ``rst_n``, ``axi_phase``,            core_clk    375 ps       335 ps
+   ``scan_en``,
    ``test_mode``, ``scan_in``,
    ``scan_out``
    every port, mode shift               scan_clk    2,000 ps     2,000 ps
