@@ -60,23 +60,28 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 # Layout stages, each from the checkpoint before it
 # --------------------------------------------------------------------------
 
-$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl $(TOP_TCL) $(TOP_SDC) $(SHARD_LEF)
+# Each stage opens its checkpoint with the functional constraints and the
+# shard's views (open_top_stage in flow/top/views.tcl), and placement is
+# timing-driven, so each depends on them.
+TOP_STAGE_VIEWS := constraints/ctu_top_func.sdc $(SHARD_LIB) $(SHARD_LEF)
+
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v flow/top/floorplan.tcl $(TOP_TCL) $(TOP_SDC) $(TOP_STAGE_VIEWS)
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	$(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1
 
-$(TOP_BUILD)/pdn.inputs: $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl $(TOP_TCL)
+$(TOP_BUILD)/pdn.inputs: $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl $(TOP_TCL) $(TOP_STAGE_VIEWS)
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.inputs
 	$(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1
 
-$(TOP_BUILD)/scan.inputs: $(TOP_BUILD)/pdn.odb flow/top/scan.tcl $(TOP_TCL)
+$(TOP_BUILD)/scan.inputs: $(TOP_BUILD)/pdn.odb flow/top/scan.tcl $(TOP_TCL) $(TOP_STAGE_VIEWS)
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/scan.inputs
 	$(TOP_OPENROAD) flow/top/scan.tcl > $(TOP_BUILD)/scan.log 2>&1
 
-$(TOP_BUILD)/clock_gates.inputs: $(TOP_BUILD)/scan.odb flow/top/clock_gates.tcl $(TOP_TCL)
+$(TOP_BUILD)/clock_gates.inputs: $(TOP_BUILD)/scan.odb flow/top/clock_gates.tcl $(TOP_TCL) $(TOP_STAGE_VIEWS)
 $(TOP_BUILD)/clock_gates.odb: $(TOP_BUILD)/clock_gates.inputs
 	$(TOP_OPENROAD) flow/top/clock_gates.tcl > $(TOP_BUILD)/clock_gates.log 2>&1
 
-$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/clock_gates.odb flow/top/place.tcl $(TOP_TCL)
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/clock_gates.odb flow/top/place.tcl $(TOP_TCL) $(TOP_STAGE_VIEWS)
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
 	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/place.log 2>&1
 
