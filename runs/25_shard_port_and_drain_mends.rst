@@ -68,8 +68,9 @@ the distributed reset cleared the slave, and cleared LANE_CONTROL.
 stayed high for two edges after the readies fell. The channels are now
 taken only at an edge that samples ``axi_rst_n`` high, and both response
 valids are closed with the readies (commit 41beb53). The ``axi_rst_n``
-port is already timed against ``core_clk`` with the control inputs'
-375 ps budget, so the new path needs no constraint.
+port was then timed against ``core_clk`` with the control inputs'
+375 ps budget, which made the new path fail at the top; it is now timed
+against ``axi_clk``, where it is sampled (commit 53a7c93, section 4.3).
 
 2.3 Clock-gate test enables
 ---------------------------
@@ -340,6 +341,52 @@ Its worst setup path at global route is the ``axi_rst_n`` path of section
 The worst ``core_clk`` path, -67.3 ps, runs from ``u_shard3`` into the
 clock-gating check of a root gate. The top's post-route repair re-times
 both on the routed wires, and that has not been run.
+
+4.3 The AXI reset pin counted from axi_clk
+------------------------------------------
+
+The interface datasheet (section 2.2) has ``axi_rst_n`` sampled on
+``axi_clk``, and every register that reads the pin is an ``axi_clk``
+register: the AXI reset synchronizer and, since the mend of section 2.2,
+the slave's channel takes. Counted from the ``core_clk`` reference pin,
+its hold at FF needed the divider gate's latency in hold cells, and those
+cells took the setup budget at SS. Commit 53a7c93 counts the pin from the
+``axi_clk`` reference pin, as the ``s_axi_`` inputs are, with the reset
+ports' 375 ps budget of the specification's limits unchanged. Read on the
+global-route database of section 4.2 with the new constraints, the path
+met setup by 620.5 ps, hold cells included, and hold by 189.2 ps on its
+worst hold path, into the enable of an ``axi_clk`` clock gate; the
+database's worst setup path became the host lane's reorder buffer
+(``u_host_rob.done[69]_reg``) at -67.3 ps. Both figures are OpenROAD's
+on the global-route estimate of that database, read outside the flow.
+
+Restarted with the new constraints, ``make`` rebuilt the top from its
+tree stage only: the floorplan came out byte for byte as before, and the
+power grid, scan, clock-gate and placement stages did not list the
+constraints or the shard's views among their inputs, although each opens
+its checkpoint with both and placement is timing-driven. Commit a8b45ec
+adds them, and the top was built again from its floorplan:
+
+.. table:: Top to global route with axi_rst_n on axi_clk, run 25
+
+   ==========================  ========================  ======================
+   Stage                       Section 4.2               With commit a8b45ec
+   ==========================  ========================  ======================
+   tree, SS setup              -105.6 ps                 -105.6 ps
+   tree, FF hold               -1.9 ps                   -1.9 ps
+   global route, SS setup      -123.6 ps (TNS -12,250)   -62.6 ps (TNS -10,157)
+   global route, FF hold       -4.9 ps                   -10.8 ps
+   global route, SS hold       +3.6 ps                   +2.4 ps
+   global route overflow       0                         0
+   global route wire           821,192 um                821,376 um
+   ==========================  ========================  ======================
+
+At the tree stage both lead with the same path, ``u_shard0`` into the
+clock-gating check of a root gate (-105.6 ps), ahead of the shards' read
+data into the slave's ``core_response_data``. At global route the worst
+path runs from ``u_shard1`` into the request crossbar's select copies
+(``u_request_xbar.g_select[4].select_copy[19]_reg``, -62.6 ps), then
+``u_shard3`` into the root gate's check (-61.8 ps).
 
 5. Not run
 ==========
