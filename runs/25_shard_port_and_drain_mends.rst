@@ -388,13 +388,39 @@ path runs from ``u_shard1`` into the request crossbar's select copies
 (``u_request_xbar.g_select[4].select_copy[19]_reg``, -62.6 ps), then
 ``u_shard3`` into the root gate's check (-61.8 ps).
 
+4.4 Detailed route and post-route repair of the top
+---------------------------------------------------
+
+The same ``make signoff`` went on to the top's detailed route (no
+violation left), its post-route repair and its final stage and GDS;
+the top's layout step passed after 20,985 s in all. The repair's own rows
+(``eco.rpt``), on the extracted wires for the routed row and with
+estimates for changed nets after it:
+
+.. table:: Top post-route repair, run 25
+
+   ================================  ======================  ===================  =====
+   Row                               SS setup                FF hold              Slew
+   ================================  ======================  ===================  =====
+   routed                            -89.7 ps (TNS -13,316)  -12.2 ps (TNS -70)   47
+   setup repaired                    -13.8 ps (TNS -63)      -19.0 ps             3
+   hold repaired                     -13.8 ps                -12.2 ps             3
+   shard inputs padded, 3 rounds     -13.8 ps (TNS -65)      -5.9 ps (TNS -6.5)   6
+   ================================  ======================  ===================  =====
+
+It changed 1,913 cells and added 20 port buffers, took 9,112 s, and
+its reroute left no violation. The run was stopped after the top's GDS,
+while the top's hand-off views, clock report and scan run had started, so
+the extracted figures of the repaired top and its sign-off are not part
+of this record.
+
 5. Not run
 ==========
 
-- The top's detailed route, post-route repair, final stage and sign-off
-  on the new shard views, the flat timing, the clock report with the
-  late-arrival rule, the target check, the top's hand-off views and the
-  clock, hold and power report.
+- The top's sign-off on the new shard views, the flat timing, the clock
+  report with the late-arrival rule, the target check, the top's hand-off
+  views and the clock, hold and power report: the run was stopped after
+  the top's GDS (section 4.4).
 - The top-level drain and test-enable cases run on RTL only (section
   2.5), so no gate-level or mutant run sees them.
 

@@ -151,9 +151,14 @@ The shard's sign-off gave SIGNOFF FAIL with 24 checks passed: bench,
 gate-level runs, coverage, mutants, equivalence, routing, DRC, LVS, IR
 drop, hold and clock-pin slew pass, setup and slew are open, and the
 stale pending row for clock-pin slew and the hand-off views of run 19
-fail. The top was built on the new views to global route and stopped
-there: -123.6 ps of setup at SS (TNS -12,250 ps), -4.9 ps of hold at FF
-and no overflow, with a new path from the `axi_rst_n` pin in the lead.
+fail. The top was built on the new views to global route at -123.6 ps
+of setup, led by a new path from the `axi_rst_n` pin, which was then
+counted from `axi_clk`, where it is sampled (commit 53a7c93). Built again
+from its floorplan, the top reached global route at -62.6 ps with no
+overflow, routed with no violation at -89.7 ps (TNS -13,316 ps) on the
+extracted wires, and came out of its post-route repair at -13.8 ps of
+setup and -5.9 ps of FF hold on the repair's estimate, and to GDS. Its
+sign-off, flat timing and clock report have not been run.
 
 The design is not signed off. The sign-off command gives SIGNOFF OPEN at
 the shard (26 checks passed) and SIGNOFF FAIL at the top in run 19
@@ -341,14 +346,9 @@ records:
 - The shard's sign-off is not PASS, so the top's `levels` item is open.
 - No top holds the mended RTL to its end. Run 25's shard was built to
   GDS and signed off (SIGNOFF FAIL, setup -127.3 ps and 123 slew pins
-  open); the top on its views was stopped after its global route. The
+  open); the top on its views was built to GDS, and its sign-off has not
+  been run. The
   figures above are run 19's, from the RTL before the mends.
-- The AXI mend adds a path from the `axi_rst_n` pin into the AXI slave's
-  channel logic. In run 25's top it misses setup by 123.6 ps at global
-  route behind five hold cells of 363 ps. Hold needs such cells there:
-  in the trial top the slave's flops saw their clock 144 ps at FF after
-  the `core_clk` reference pin that the pin's input delay is taken from
-  (run 25, sections 4.1 and 4.2).
 - Insertion delay judged on the late arrival: run 19's latest sink,
   591.5 ps at the midpoint, is about 621 ps late against 600 ps (not
   measured in that run, taken as 5% over the midpoint). The plan's own
