@@ -487,6 +487,9 @@ byte 0. Bits that the tables do not name read as zero.
 ----------------
 
 ID and STATUS belong to the AXI slave and answer in every state of the core.
+A STATUS read whose address is taken less than 2 core cycles after the first
+edge that samples ``rst_n`` low can still return READY as it was before the
+reset.
 All other registers are core registers, cleared by a core reset.
 
 .. table:: Register map
