@@ -13,14 +13,11 @@ slave. The ports, formats, registers and ordering rules are those of the
 Cutbank-CTU interface datasheet, and the floorplan and clocking are those of
 the Cutbank-CTU implementation plan.
 
-The block is not signed off. Section 8 lists every item that is not met.
-Figures marked "run 17" come from the release build of both levels, at
-commit 71a781f (runs/17_release.rst). The views in ``handoff/`` are those
-of the later full build, run 19 (runs/19_clone_and_pad.rst), whose
-outline, pin places, pin budgets and scan chains equal run 17's. Its clock
-latencies and the items it does not meet are given in the README and in
-the clock, hold and power report, and replace those of sections 3 and 8
-until these notes are brought to it.
+The block is not signed off, and section 8 lists every item that is not
+met. Figures marked "run 25" come from the full build of both levels at
+commit a8b45ec (runs/25_shard_port_and_drain_mends.rst), whose views are
+kept in ``handoff/``. Release 1.0 remains commit 71a781f
+(runs/17_release.rst).
 
 1. Outline and pins
 ===================
@@ -33,7 +30,7 @@ north edge has no pins.
 
 The outlines were measured from the final databases as follows.
 
-.. table:: Outlines (run 17)
+.. table:: Outlines (run 25)
 
    ==============  ======================  =====================================
    Level           Outline                 Placement
@@ -50,13 +47,13 @@ views were last built.
 
 The pins of the top are placed as listed below.
 
-.. table:: Pin edges of ctu_top (run 17)
+.. table:: Pin edges of ctu_top (run 25)
 
    ======  =====  =====  ===================================  ========================
    Edge    Layer  Count  Pins                                 Span
    ======  =====  =====  ===================================  ========================
-   west    M4     244    ``net_`` lane                        y = 4.19 to 39.18 um
-   east    M4     244    ``host_`` lane                       y = 4.19 to 39.18 um
+   west    M4     244    ``net_`` lane                        y = 2.46 to 37.45 um
+   east    M4     244    ``host_`` lane                       y = 2.46 to 37.45 um
    south   M5     158    ``clk``, ``rst_n``, ``axi_rst_n``,   x = 203.63 to 263.53 um
                          ``axi_phase``, ``s_axi_``,
                          ``scan_en``, ``test_mode``,
@@ -66,7 +63,7 @@ The pins of the top are placed as listed below.
 Pins are 24 nm wide, 84 nm deep and at least 144 nm apart. Each lane's
 source and sink should sit next to its edge, and the AXI master near the
 middle of the south edge. The shard has all 324 of its signal pins on its
-south edge (163 on M3 and 161 on M5), with ``clk`` at x = 55.596 um.
+south edge (194 on M3 and 130 on M5), with ``clk`` at x = 55.596 um.
 
 The top routes on M1 to M7. M8 and M9 carry only power over the whole block.
 The LEF abstract obstructs every layer from M1 to M9 over the block, except
@@ -77,7 +74,7 @@ pin from outside the block only.
 =========
 
 The block has one clock input, ``clk``, at 833 ps, on the south edge at
-x = 206.508 um (run 17). The AXI4-Lite clock is made inside the block by a
+x = 206.364 um (run 25). The AXI4-Lite clock is made inside the block by a
 gate that passes every second ``clk`` pulse, so the chip supplies no second
 clock. Each rising edge of ``axi_clk`` is a rising edge of ``clk``, and the
 output ``axi_phase`` is high in each ``clk`` cycle that ends with one
@@ -93,19 +90,19 @@ until both resets are asserted together.
 The latency from ``clk`` to the block's clock pins was measured flat across
 both levels, with extracted parasitics and 5% OCV. The table gives the
 midpoint of early and late arrival, while insertion delay is judged on the
-late arrival at SS, which is about 5% later.
+latest late arrival at SS (section 8).
 
-.. table:: Clock latency from the clk pin (run 17)
+.. table:: Clock latency from the clk pin (run 25)
 
-   =============================  =============  =============  ===========
-   Sinks                          SS             FF             Sinks
-   =============================  =============  =============  ===========
-   core_clk, top level            505 to 614 ps  307 to 387 ps  16,367
-   core_clk, inside the shards    470 to 613 ps  314 to 420 ps  24,644
-   core_clk, SRAM clock pins      470 to 553 ps  314 to 372 ps  36
-   axi_clk flops                  558 to 572 ps  317 to 325 ps  82
-   shard ``clk`` pins             202 to 247 ps  134 to 174 ps  4
-   =============================  =============  =============  ===========
+   =============================  =================  =================  ===========
+   Sinks                          SS                 FF                 Sinks
+   =============================  =================  =================  ===========
+   core_clk, top level            473.2 to 604.2 ps  296.1 to 359.4 ps  16,579
+   core_clk, inside the shards    626.5 to 693.5 ps  399.4 to 453.6 ps  24,888
+   core_clk, SRAM clock pins      560.3 to 640.5 ps  340.8 to 422.2 ps  36
+   axi_clk flops                  674.2 to 687.0 ps  376.6 to 382.6 ps  82
+   shard ``clk`` pins             203.5 to 205.8 ps  134.8 to 136.9 ps  4
+   =============================  =================  =================  ===========
 
 The Liberty models of the block already contain this latency, so the chip
 balances its tree to the ``clk`` pin only. The models give the ``s_axi_``
@@ -165,12 +162,10 @@ every port.
 Inputs are modelled as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded
 with 5 fF, in both modes. The shard's own budgets (400 ps each way, and
 inputs at least 90 ps after its mean clock arrival) concern the chip only
-through the top's views. The strip registers below each shard meet the
-400 ps, but at FF they deliver the shard's inputs at about its mean clock
-arrival instead of 90 ps after it, because the top repairs hold against
-the shard's timing views, which hold the shard's own requirement and not
-the budget. Hold into the shards is therefore judged by flat timing (see
-the items not met below).
+through the top's views. The top is timed and its hold repaired against the
+shard's timing views, which carry the hold requirement of the shard's own
+input paths and not the 90 ps budget, so hold into the shards is judged by
+flat timing (section 8).
 ``handoff/ctu_top_pins.txt`` lists the clock, budget, driver and load of every
 pin.
 
@@ -189,22 +184,22 @@ top's own, and ``scan_in[4s+7:4s+4]`` and ``scan_out[4s+7:4s+4]`` pass
 through the four chains of shard s (Cutbank-CTU interface datasheet, section
 10). The chains were traced in the final databases as follows.
 
-.. table:: Scan chains (run 17)
+.. table:: Scan chains (run 25)
 
    ===========================  ===========================  ======  ==========
    Chains                       Flops                        Lock-   Inverting
                                                              ups
    ===========================  ===========================  ======  ==========
-   0 to 2 (top)                 4,112 each                   none    no
-   3 (top)                      4,109                        none    yes
-   4s+4 to 4s+6 (shard s)       1,539 each                   none    yes
-   4s+7 (shard s)               1,536                        none    no
+   0 to 2 (top)                 4,165 each                   none    yes
+   3 (top)                      4,162                        none    no
+   4s+4 to 4s+6 (shard s)       1,554 each                   none    no
+   4s+7 (shard s)               1,552                        none    no
    ===========================  ===========================  ======  ==========
 
 Every scan flop takes its scan input from the inverted output of the one
 before it, so a chain with an odd number of flops gives out the complement of
-what was shifted in. The longest chain sets a load to 4,112 shift cycles,
-41.1 us at 100 MHz. ``handoff/ctu_top_scan.txt`` and
+what was shifted in. The longest chain sets a load to 4,165 shift cycles,
+41.65 us at 100 MHz. ``handoff/ctu_top_scan.txt`` and
 ``handoff/ctu_shard_scan.txt`` give each chain's ports, length, inversion and
 end flops as last built.
 
@@ -214,14 +209,14 @@ end flops as last built.
 The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh,
 2 um wide on a 6 um pitch for each rail, the two rails interleaved, running
 from y = 1.341 to 224.649 um. The 78 ``VSS`` straps start at x = 2.728 um
-and the 77 ``VDD`` straps at x = 5.728 um (run 17). M8 and M9 carry only
+and the 77 ``VDD`` straps at x = 5.728 um (run 25). M8 and M9 carry only
 power over the whole block.
 
 The IR-drop analysis of the block feeds each rail at bump sites on a 50 um
 grid, the ``VDD`` grid starting half a pitch from the lower-left corner and
 the ``VSS`` grid a full pitch from it. A bump lands on the strap of its rail
 nearest its grid point and feeds it at points every 2 um along the 16 um
-under its pad, which gives 9 x 4 bumps a rail on the run-16 die. The block's
+under its pad, which gives 9 x 4 bumps a rail. The block's
 static IR budget of 3% per rail (2.0% in the top and 1.0% in a shard) is
 counted from those sites, so the chip's bumps must stand on the same grid,
 and any drop above them belongs to the chip. The analysis takes 3.0 mW for
@@ -281,34 +276,47 @@ are never committed.
 8. Items not met
 ================
 
-The table lists every target that run 17 missed, at SS with 5% OCV unless a
-corner is named. None of them falls on the chip's side of a port: every
-port budget is met in run 17.
+The table lists every target that run 25 missed, at SS with 5% OCV unless a
+corner is named. Skew at the port registers passes at both levels, but some
+misses fall on the chip's side of a port. The top misses its 335 ps output
+budget at ``net_rsp_valid``, ``host_req_ready`` and ``net_req_ready``, and
+misses hold in shift mode from the ``s_axi_`` and ``axi_rst_n`` inputs. Its
+functional hold at FF from the ``scan_in`` ports misses only against the
+shard's views, and flat timing meets it. The hold misses of flat timing are
+at ports as well, the output ``host_rsp_data[15]`` in both modes and the
+input ``s_axi_wvalid`` in shift mode.
 
-.. table:: Items not met (run 17)
+.. table:: Items not met (run 25)
 
    ==============================  ===============  ==========================================
-   Item                            Limit            Run 17
+   Item                            Limit            Run 25
    ==============================  ===============  ==========================================
-   setup, shard                    0                -22.6 ps (32 endpoints), write-buffer
-                                                    rows into the S3 forwarding line
-   setup, top                      0                -78.5 ps (237 endpoints) into registers
-                                                    at the die edge
-   hold, top                       0                -4.8 ps at TT, -25.6 ps at FF, the
-                                                    ``scan_in`` ports into ``u_shard3``
-   flat timing, both levels        0                setup -78.5 ps; hold -20.3 ps at FF
-   cross-boundary hold             0                -20.3 ps at FF (top to ``u_shard2``),
-                                                    met at SS
-   core_clk skew                   100 ps           144.7 ps, 112.8 ps at FF
-   core_clk insertion              600 ps           614.1 ps
-   clock-pin slew                  60 ps at TT      shard 75.4 ps (25 pins), top 166.5 ps
-                                                    (211 pins)
-   slew                            320 ps           shard 7 pins at FF, worst 368.4 ps; top
-                                                    68 pins, worst 365.9 ps at FF
-   idle power                      15% of full      15.99% (11.91 of 74.48 mW)
+   setup, shard                    0                -127.3 ps (117 endpoints), ``lookup_row``
+                                                    into the S3 buffer line
+   setup, top                      0                -74.2 ps (138 endpoints), result-crossbar
+                                                    queue count into the network lane's
+                                                    write data
+   output setup, top               0                -16.1 ps (3 outputs), worst
+                                                    ``net_rsp_valid``
+   hold, top, mode func            0                -18.1 ps at FF (6 endpoints), ``scan_in``
+                                                    ports into the shards' ``scan_in`` pins
+   hold, top, mode shift           0                -49.5 ps, -28.9 ps at TT, -24.7 ps at FF,
+                                                    from the ``s_axi_`` and ``axi_rst_n``
+                                                    inputs
+   flat timing, mode func          0                setup -127.3 ps (643 endpoints), hold
+                                                    -1.0 ps at FF (``host_rsp_data[15]``)
+   flat timing, mode shift         0                hold -0.5 ps (``s_axi_wvalid``), -1.0 ps
+                                                    at FF (``host_rsp_data[15]``)
+   core_clk skew                   100 ps           220.4 ps, 157.5 ps at FF
+   core_clk insertion              600 ps           745.8 ps, late arrival
+   axi_clk insertion               714 ps           746.5 ps, late arrival
+   clock-pin slew                  60 ps at TT      top 89.1 ps (3 pins), shard met
+   slew                            320 ps           shard 123 pins, worst 655.2 ps, and top
+                                                    8 pins, worst 366.4 ps
+   idle power                      15% of full      16.35% (13.77 of 84.18 mW)
                                    load
    sign-off                        PASS             shard OPEN, top OPEN
    ==============================  ===============  ==========================================
 
-The table is that of run 17. The hand-off views in ``handoff/`` are run
-19's, which misses the items of the README's targets table.
+Hold across the partition boundary is met in flat timing, by 91.9 ps at SS
+and 5.8 ps at FF.

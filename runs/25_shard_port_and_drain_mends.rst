@@ -9,21 +9,27 @@ Run 25: the shard with its port and drain mends
 1. Result
 =========
 
-Run 25 rebuilt the shard from synthesis at commit 77dfd6a, which mends
-three faults of the shard's ports and write-back drain (section 2.1), in
-the flow of run 24 unchanged, and took it through the post-route repair,
-the final stage, the GDS and the views in the flow's own order. The shard
+Run 25 is the first layout of both levels with the RTL as it stands. It
+rebuilt the shard from synthesis at commit 77dfd6a, which mends three
+faults of the shard's ports and write-back drain (section 2.1), in the
+flow of run 24 unchanged, and the top on the new shard's views with the
+AXI slave's and the clock gates' mends (sections 2.2 and 2.3). The shard
 came out of detailed routing with setup met on the extracted wires for
-the first time (+1.1 ps at SS), but with hold at -38.6 ps at FF, 40 slew
-pins and 7 router markers. The post-route repair met hold at every corner
-and cleared the markers, and its reroutes took setup to -127.3 ps with
-123 slew pins at SS (section 3.3), for the cause given in section 3.4.
-The sign-off command on the repaired shard gave SIGNOFF FAIL with 24
-checks passed, setup and slew open (section 3.5). The top was started on
-the new views in the order of ``make signoff`` and was stopped after its
-global route (-123.6 ps of setup at SS, led by a new path from the
-``axi_rst_n`` pin, section 4), so flat timing, the clock report and the
-top's sign-off were not run.
+the first time (+1.1 ps at SS), but with hold at -38.6 ps at FF. Its
+post-route repair met hold at every corner, and its reroutes took setup
+to -127.3 ps with 123 slew pins at SS (sections 3.3 and 3.4). The top
+routed with no violation after ``axi_rst_n`` was counted from
+``axi_clk`` (section 4.3), and came out of its post-route repair at
+-74.2 ps of setup at SS on the extracted wires (section 4.5).
+
+Both levels are SIGNOFF OPEN in the sign-off runs of record (section
+4.5). Routing, DRC, LVS, the bench, the gate-level runs, coverage,
+mutants, equivalence and IR drop pass at both levels, and so does
+cross-boundary hold. Setup and slew stay open at both levels, with hold
+at the top's scan and AXI inputs and the top's clock-pin slew on one
+leaf. The shard's tree now sets its flops 423 to 488 ps behind its clock
+pin, about 125 ps more than in run 19, so skew (220.4 ps) and insertion
+delay (745.8 ps late at SS) miss by more than before (section 4.6).
 
 2. Changes before the run
 =========================
@@ -276,9 +282,8 @@ check fails only because the pending row for the shard's clock-pin slew
 has nothing under it, and the rebuilt check because the committed
 hand-off views are run 19's. Cell area is 4,687.7 um2, wire length
 369,380 um and power 60.76 mW in the workload run at TT. The command wrote
-its figures to ``runs/signoff.csv`` in the build's clone. The repository's
-copy, signoff/pending and the hand-off views stay at run 19, because the
-top of record is still run 19's (section 4).
+its figures to ``runs/signoff.csv`` in the build's clone. The sign-off of
+record was run again once the top had been signed off (section 4.5).
 
 4. Top
 ======
@@ -309,8 +314,8 @@ the machine to the shard.
 
 ``make signoff`` built the top on the repaired shard's views after the
 shard's sign-off had started, with the shard's insertion delay read from
-its views as 451.4 ps. The top was stopped at the start of its detailed
-route, so the run has no routed top. The table below gives the flow's
+its views as 451.4 ps. That build was stopped at the start of its
+detailed route for the constraint change of section 4.3. The table below gives the flow's
 own figures of its tree and global-route stages next to the trial's.
 
 .. table:: Top to global route, run 25
@@ -339,8 +344,7 @@ Its worst setup path at global route is the ``axi_rst_n`` path of section
                  -123.6   slack (VIOLATED)
 
 The worst ``core_clk`` path, -67.3 ps, runs from ``u_shard3`` into the
-clock-gating check of a root gate. The top's post-route repair re-times
-both on the routed wires, and that has not been run.
+clock-gating check of a root gate.
 
 4.3 The AXI reset pin counted from axi_clk
 ------------------------------------------
@@ -409,20 +413,143 @@ estimates for changed nets after it:
    ================================  ======================  ===================  =====
 
 It changed 1,913 cells and added 20 port buffers, took 9,112 s, and
-its reroute left no violation. The run was stopped after the top's GDS,
-while the top's hand-off views, clock report and scan run had started, so
-the extracted figures of the repaired top and its sign-off are not part
-of this record.
+its reroute left no violation. The final stage and the GDS followed.
+
+4.5 Sign-off of both levels
+---------------------------
+
+The same ``make signoff`` was resumed after the top's GDS with every
+layout stage up to date: the top's hand-off views, its sign-off with
+``--record``, its release run, the clock report, the target check, the
+scan runs, the four-state runs and flat timing. The top's first sign-off
+ran with signoff/pending and handoff/ still at run 19::
+
+   SIGNOFF FAIL ctu_top (not signed off): 22 passed; failed: routing, drc,
+   clocks, rebuilt; open: slack, electrical, levels
+
+Routing and DRC failed only on the pending rows of run 19's markers, which
+now have nothing under them, and rebuilt on run 19's views. signoff/pending
+and handoff/ were then brought to run 25, and both levels were signed off
+again on the same databases with ``--record`` at commit ce32d55:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ctu_shard (not signed off): 27 passed; open: slack,
+   electrical
+   SIGNOFF OPEN ctu_top (not signed off): 26 passed; open: slack, clocks,
+   electrical, levels
+
+The top's extracted figures against run 19's:
+
+.. table:: Top sign-off, runs 19 and 25
+
+   =========================  =========================  ==========================
+   Item                       Run 19                     Run 25
+   =========================  =========================  ==========================
+   setup, func SS             -114.5 ps (121 endpoints)  -74.2 ps (138, TNS -2,458)
+   setup, func TT and FF      +100.5, +173.2 ps          +97.6, +159.3 ps
+   output setup, func SS      -5.0 ps (2)                -16.1 ps (3)
+   hold, func SS, TT, FF      -2.9, -3.6, -7.0 ps        +11.8, +11.0, -18.1 ps
+   hold, shift SS, TT, FF     -2.9, -3.6, -7.0 ps        -49.5, -28.9, -24.7 ps
+   slew pins over 320 ps, SS  65 (worst 487.3 ps)        8 (worst 366.4 ps)
+   clock-pin slew, TT         51.9 ps                    89.1 ps (3 pins)
+   router and DRC markers     4 and 2                    none
+   IR drop, VDD and VSS       1.80%, 1.78%               1.61%, 1.87%
+   cell area                  9,819 um2                  10,182 um2
+   =========================  =========================  ==========================
+
+The worst setup path runs from the result crossbar's queue count
+(``u_result_xbar.queue_count[0][9]_reg``) to the network lane's write data
+(``net_write_data[25]_reg``) across the strip, with three 10x and 12x
+buffers in series on its one long wire (121 and 103 ps for the last two),
+and is captured 89 ps ahead of its launch in the top's tree. The FF hold
+misses are the ``scan_in`` ports into the shards' ``scan_in`` pins, the
+worst ``scan_in[15]`` into ``u_shard2/scan_in[3]``, against the input
+hold of the shard's views. In shift mode the AXI inputs miss hold, the
+worst ``s_axi_wvalid`` into ``u_axi_regs.w_held_reg``, because the slave's
+flops sit at the late end of the tree (``axi_clk`` flops 680 ps at the
+midpoint at SS) while the shift constraints count every input from the
+clock's mean arrival (570 ps). The clock-pin slew is on one leaf of three
+sinks that ``wire15350`` drives, whose load ``net_allocate_tag[2]_reg``
+stands 119 um away. The worst slew pin is a hold buffer (``hold23082``)
+118 um from its driver on ``shard_req_data[592]``.
+
+The top's release run (``--release``) @@RELEASE@@. The scan shift
+simulation passed at both levels (4 of 4 shard chains, 20 of 20 top
+chains) and with injected faults, and both four-state runs passed.
+
+4.6 Skew and insertion delay
+----------------------------
+
+The clock report reads both final netlists and SPEF flat, at SS and FF
+with 5% OCV. The shard's tree sets its flops 423 to 488 ps behind its
+clock pin at the midpoint at SS, against 277 to 376 ps in run 19, and
+its views give the top an insertion delay of 451.4 ps (section 4.2). The
+cross-boundary hold path of the report shows where it goes in
+``u_shard3``, in early arrivals at SS: three wire buffers between the
+clock pin and the tree's root buffer (71.2 ps), four delay buffers ahead
+of the first leaf (75.1 ps), and on a gated branch a chain of seven delay
+buffers (127.3 ps) that balances it against the other leaves. Run 24
+buffered every tree wire over 40 um, which narrowed the shard's flop
+spread (65 ps at SS against 99 ps in run 19) and added buffers on every
+long branch.
+
+.. code-block:: text
+
+   set                           sinks      min     mean      max     skew    early     late
+   core_clk flops and SRAMs      41467    473.2    622.8    693.5    220.4    440.2    745.8
+   core_clk top level            16579    473.2    569.6    604.2    131.1    440.2    648.3
+   core_clk shards               24888    626.5    658.2    693.5     67.1    579.4    745.8
+   axi_clk flops                    82    674.2    680.0    687.0     12.7    617.9    746.5
+
+The top's tree put its own sinks at 569.6 ps on average and the shards'
+clock pins at 203.5 to 205.8 ps, so the shards' sinks end 89 ps later on
+average than the top's, and the top's spread of 131.1 ps adds to it. The
+skew over both levels is 220.4 ps at SS and 157.5 ps at FF against
+100 ps. Insertion delay, now judged on the late arrival at SS with 5% OCV
+(section 2.4), is 745.8 ps on ``core_clk`` against 600 ps and 746.5 ps on
+``axi_clk`` against 714 ps. At FF both pass (487.0 and 412.5 ps). The
+plan's budget gives the shard 365 ps from its pin to its flops' mean;
+meeting it would need the delay chains out of the shard's tree and the
+top's sinks moved to the shards' mean, and that is a new layout of both
+levels. Cross-boundary hold is met: +91.9 ps at SS and +5.8 ps at FF.
+
+4.7 Flat timing and targets
+---------------------------
+
+Flat timing reads both levels' final netlists and SPEF in one session per
+mode and corner:
+
+.. code-block:: text
+
+   session    check    worst ps       TNS ps  failing endpoints
+   func_SS    setup      -127.3     -29919.5      643     88189
+   func_SS    hold          8.9          0.0        0     88189
+   func_FF    setup       108.9          0.0        0     88189
+   func_FF    hold         -1.0         -1.0        1     88189
+   shift_SS   hold         -0.5         -0.5        1     88188
+   shift_FF   hold         -1.0         -1.0        1     88188
+
+The worst setup path is the shard's own (``lookup_row[3]`` into
+``s3_buffer_line[222]`` in ``u_shard0``). At FF the one hold miss is the
+host reorder buffer's output register into ``host_rsp_data[15]``. The
+AXI inputs' shift hold comes out at -0.5 ps in flat timing and at
+-49.5 ps in the top's sign-off, and the difference was not traced.
+
+The target check gave 14 of 19 figures passing. It fails on skew and
+insertion as above and on idle power: 16.35% of full load (13.766 of
+84.181 mW, standard cells at SS) against 15%, the top at 29.97% of its
+own full load and the shards at 9.19% (run 19: 15.93%, 30.22% and
+7.75%). Shard utilization is 53.6%, hold buffers 4.04% of the shard's
+cell area and 5.20% of the top's, SLVT 19.99% and 6.62% of cells.
 
 5. Not run
 ==========
 
-- The top's sign-off on the new shard views, the flat timing, the clock
-  report with the late-arrival rule, the target check, the top's hand-off
-  views and the clock, hold and power report: the run was stopped after
-  the top's GDS (section 4.4).
 - The top-level drain and test-enable cases run on RTL only (section
   2.5), so no gate-level or mutant run sees them.
+- The split of the idle power between the top's gated and ungated trees
+  was not measured in this run.
 
 The mutant draw of the new RTL has four top survivors: 24, 98 and 108 of
 before, and 6, which inverts bit 2 of the shard release counter's

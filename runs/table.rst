@@ -61,6 +61,8 @@ final in run 10), macros excluded.
    25    ctu_shard  77dfd6a     detail rte   +1.1       0.0        -38.6 FF  1      7       4,556
    25    ctu_shard  77dfd6a     sign-off     -127.3     -6,623     +2.7 FF   1      0       4,688
    25    ctu_top    41beb53     global rte   -123.6     -12,250    -4.9 FF   0      n/m     n/m
+   25    ctu_top    41beb53     global rte   -62.6      -10,157    -10.8 FF  0      n/m     n/m
+   25    ctu_top    41beb53     sign-off     -74.2      -2,458     -49.5 SS  0      0       10,182
    ====  =========  ==========  ===========  =========  =========  ========  =====  ======  ==========
 
 Run 14a's and run 15's figures are the sign-off command's, run 14b's and
@@ -94,9 +96,12 @@ post-route repair, with the router's marker count and the cell area by
 the command's count (runs/24_shard_drain_register_and_global_route_repair.rst).
 Run 25's two shard rows are the sign-off command's figures of its routed
 layout before the post-route repair and of the repaired layout, whose
-overflow is the global router's total, and its top row is the flow's
-own timing after the global route, on the repaired shard's views
-(runs/25_shard_port_and_drain_mends.rst). The top of run 14 used run 14a's views and a tree variant that
+overflow is the global router's total. Its first two top rows are the
+flow's own timing after the global route on the repaired shard's views,
+before and after ``axi_rst_n`` was counted from ``axi_clk``, and its last
+top row is the sign-off command's figures of the repaired top, whose hold
+is that of mode shift (mode func: -18.1 ps at FF) and whose overflow is
+the global router's (runs/25_shard_port_and_drain_mends.rst). The top of run 14 used run 14a's views and a tree variant that
 was withdrawn (runs/14_shard_closure.rst, section 6).
 
 The column "RTL at" names the commit that holds the RTL of the run. The
