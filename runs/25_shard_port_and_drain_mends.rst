@@ -474,7 +474,10 @@ sinks that ``wire15350`` drives, whose load ``net_allocate_tag[2]_reg``
 stands 119 um away. The worst slew pin is a hold buffer (``hold23082``)
 118 um from its driver on ``shard_req_data[592]``.
 
-The top's release run (``--release``) @@RELEASE@@. The scan shift
+The shard's release run (``--release``) at commit ce32d55 failed on
+slack and electrical with 28 checks passed. The top's first release run
+was stopped by the kernel's out-of-memory killer while three sign-off
+runs shared the machine, and was started again alone. The scan shift
 simulation passed at both levels (4 of 4 shard chains, 20 of 20 top
 chains) and with injected faults, and both four-state runs passed.
 
