@@ -477,7 +477,8 @@ stands 119 um away. The worst slew pin is a hold buffer (``hold23082``)
 The shard's release run (``--release``) at commit ce32d55 failed on
 slack and electrical with 28 checks passed. The top's first release run
 was stopped by the kernel's out-of-memory killer while three sign-off
-runs shared the machine, and was started again with four jobs. The scan shift
+runs shared the machine, and was started again with four jobs. It
+failed on slack, clocks, electrical and levels with 27 checks passed. The scan shift
 simulation passed at both levels (4 of 4 shard chains, 20 of 20 top
 chains) and with injected faults, and both four-state runs passed.
 

@@ -29,9 +29,8 @@ handoff/ held run 25's rows and views:
 
 Each open item stands in signoff/pending with its figure and in run 25's
 record with its cause. The release runs (`--release`), in which a
-pending row excuses nothing, fail at the shard on the same items (28 passed; failed: slack,
-electrical). The top's release run of run 25 had not finished when
-these figures were written.
+pending row excuses nothing, fail on the same items (shard: 28 passed; failed: slack, electrical;
+top: 27 passed; failed: slack, clocks, electrical, levels).
 
 Release 1.0 is commit 71a781f as `make signoff` builds it (run 17,
 runs/17_release.rst). Every run since has its record under runs/, and
